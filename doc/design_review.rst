@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through it.
+Only faults that could be shown with a failing case were kept. A second set of cases came from a later reading of the plan.
+Each row gives the failing case, its severity, the fix now in the specification, and the testbench run or layout run that
+covers it. Runs are named as in the testbench (``+test=NAME``), and the Status column of the verification plan in the
+specification says which of them pass.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tracking started at timing lock, before the PLC offset was known, so for 64 or more symbols the pilot pattern pointed
+       at data cells and the loop filters integrated random angles.
+     - serious
+     - The tracker starts only after the first detection, with pilot positions counted from the detected PLC bin, after the
+       history valid bits and the loop filters are cleared.
+     - ``offset_frame2``: no correction before ``plc_valid``, the model's corrections after.
+   * - R2
+     - One bank mux and capture served both the forward stream and the correlator, so during a forward burst the
+       correlator's reads were lost and every post-lock peak was wrong.
+     - serious
+     - Two read paths, each with its own 4:1 bank mux and capture.
+     - ``workload`` and ``cp192_4k`` check ``PEAK_OFFSET`` on symbols whose end overlaps a forward burst; placed timing of
+       both capture paths.
+   * - R3
+     - A two-entry skid buffer 300 um from the reader lost samples on a one-cycle stall, since about five samples are in
+       flight and the SRAM output is unknown after a cycle without access.
+     - moderate
+     - A 16-entry output FIFO at the east edge that grants the reader credits.
+     - ``stalls``: random ``fft_out_ready`` stalls of 1 to 20 cycles, every sample once and in order.
+   * - R4
+     - Forwarding started 8,190 cycles before the last sample left 0.1 cycle of margin, less than the commit delay, so the
+       last sample sent was one symbol old.
+     - moderate
+     - Start at committed sample 6,683 (8K) or 3,350 (4K), 16 samples of margin, and never read past the committed
+       pointer.
+     - ``workload``, ``cp192_4k``, ``cp1024_4k``: every forwarded sample compared with the model, in both FFT sizes.
+   * - R5
+     - Memories keep their contents across a restart, so gate-level runs from all-ones memories subtract stale terms and
+       compare pilots with stale valid entries, while RTL from zeroed memories passes.
+     - serious
+     - Terms not written since the restart count as zero, no peak before N + L new samples, history cleared and loop
+       filters reset before tracking.
+     - Gate-level runs of the bench from random and all-ones starts at sign-off; ``cp1024_4k`` with a mode and CP change.
+   * - R6
+     - Synchronous resets behind clock gates whose enables are low during reset never see an edge, so sums and integrators
+       stay unknown after reset.
+     - serious
+     - Every clock gate's enable is ORed with its domain's synchronized reset.
+     - Four-state simulation after reset (no control output unknown); the three reset runs.
+   * - R7
+     - On overrun the plan withdrew ``fft_out_valid`` and the bin port carried no symbol tag, so search and tracking could
+       slip by a symbol.
+     - serious
+     - Valid is never withdrawn, a bad symbol goes out at full length, a tag FIFO pairs each burst with its symbol's flags,
+       and search and tracking skip bad symbols but count them.
+     - ``overrun``: ``OVERRUN`` set, symbol count and PLC frame alignment kept.
+   * - R8
+     - ``rst_core_n`` alone left the FIFO's write side accepting samples, and the read pointer's return to zero replayed
+       stale samples.
+     - serious
+     - The synchronized ``rst_core_n`` holds the FIFO's write side in reset and samples are dropped.
+     - ``rst_core``: reset alone in mid-traffic, a sample in the first cycle after release.
+   * - R9
+     - Configuration was taken only in idle, but nothing returned the sequencer to idle short of a core reset, and after a
+       wrong timing peak h0 stepped for ever.
+     - moderate
+     - A ``RUN`` bit taken at any time, clearing it returns to idle, a ``CFG_PENDING`` status bit, and a return to timing
+       search once every offset has been tried.
+     - ``cfg_during_run``: a mode write during acquisition, then ``RUN`` cleared and set.
+   * - R10
+     - VSS feed points at (40 + 40i, 40 + 40j) um left the band below y = 40 um and the west 38 um with no VSS feed, and an
+       estimate gave 16.2 mV of VSS drop against 17.5 mV before via drops.
+     - serious
+     - VSS feed points at (40 + 40i, 20 + 40j) um, on the same rows as VDD.
+     - Static IR drop on the routed block with those feed points, both rails.
+   * - R11
+     - An SRAM clock advance of 60 ps shrinks to about 34 ps at FF, leaving 0 to 4 ps of hold margin on each of the 468 SRAM
+       inputs.
+     - moderate
+     - Advance of about 100 ps at SS (about 55 ps at FF), SRAM input hold checked at FF after every stage, and room for one
+       delay cell per input in the channels.
+     - Hold at FF after the clock tree and after routing, with the SRAM input pins listed in the run record.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One matching row was taken as a detection. In 4K mode with 16 lanes, data matches row 1 about 0.2 times a symbol, so a
+       wrong PLC position went north and tracking steered the front-end from wrong pilots.
+     - serious
+     - A detection needs the eight-row sum to reach ``SUM_THRESH``. A false hit resumes the row 1 search, and h0 is not
+       stepped at the end of that frame.
+     - ``false_hit``.
+   * - S2
+     - After ``rst_smp_n`` the forward in progress could not both complete at full length and stay behind the committed
+       pointer, so the FFT was left with a partial symbol.
+     - serious
+     - After a sample-domain reset the reader ignores the committed pointer until that symbol has gone out at full length,
+       tagged bad, and no new forward starts before then.
+     - ``rst_smp``: reset during a forward burst.
+   * - S3
+     - A skipped bad symbol left the previous period's pilots marked valid, so the next comparison spanned two periods and
+       doubled the phase and slope errors.
+     - serious
+     - As a bad symbol's bins return, the history at its pilot positions is marked invalid.
+     - ``overrun``: corrections after the bad symbol compared with the model.
+   * - S4
+     - After ``rst_core_n`` alone the core copies returned to defaults while the registers showed the programmed values with
+       nothing pending, and acquisition ran on defaults.
+     - serious
+     - After a core reset the whole configuration is marked pending and sent again, and ``RUN`` is acted on only once it
+       has been taken.
+     - ``rst_core``: acquisition resumes and detects without any register being written again.
+   * - S5
+     - A core reset in mid-symbol left the FFT stream and the tag FIFO out of step, since the plan did not say what the FFT
+       does with the interrupted symbol.
+     - moderate
+     - The FFT channel that serves the block is reset with ``rst_core_n`` and drops partial input and pending bins.
+     - ``rst_core``: the testbench's FFT follows that rule and the bin stream realigns.
+   * - S6
+     - After lock, a preamble lost to an overrun either stepped h0 away from a good lock or, if lock was kept for ever, let
+       a real loss go undetected.
+     - serious
+     - After detection h0 is held. Consecutive missed preambles are counted, frames with a bad preamble symbol are not
+       counted, and ``LOSS_COUNT`` misses return to timing search with ``LOSS_OF_LOCK`` set.
+     - ``overrun`` (a bad preamble symbol is not counted); a run with the preamble removed after lock is not in the
+       testbench yet and is listed as a miss.
+
+The first review also checked these and found them sound: macro orientations against the LEF's pin order, score capacity at
+20 lanes (2,040 of 2,048 words per memory), one window closing per cycle for every lane count up to 20 in both modes, four
+correlator accesses within 5.37 cycles up to a CP of 1,024, the outline and macro positions, pin counts per edge, the port
+budgets, the seven-stage bin pipeline, the accumulator's depth, and one set of scan chains per clock. The even and odd score
+memories work only if the score read-modify-write has an odd read-to-write latency, which the specification requires.

@@ -1,0 +1,270 @@
+Mandrel-ACQ specification
+=========================
+
+Mandrel-ACQ is the acquisition engine of one DOCSIS 3.1 OFDM downstream channel. It buffers the front-end's samples, finds
+symbol timing with a cyclic-prefix correlator, forwards CP-stripped symbols to the FFT, searches the returned bins for the PLC
+preamble with an array of lanes, and tracks common phase and timing drift on the scattered pilots. The chip places two copies,
+one per channel. The block is built on ASAP7 with the M1-M7 stack, with its core clock at 1.1 GHz, about 50,000 placed
+standard cells and nine fakeram7_2048x39 SRAMs, and is handed over as a hard block.
+
+What the block does at its ports and registers is given in "Mandrel-ACQ interface". This document gives the structure
+behind it, and derives the sizes and margins of the implementation.
+
+Data flow
+---------
+
+Samples arrive on ``clk_smp`` at 204.8 Msps and cross into the core through a 16-entry asynchronous FIFO. The buffer writer
+stores them in four SRAM banks as a circular buffer of one 8K symbol. In the same access it reads the sample one FFT length
+earlier for the correlator. The correlator keeps sliding sums over the CP length, and its peak sets symbol timing. The
+sequencer then forwards each symbol, without its CP, to the FFT. The FFT returns one burst of bins per symbol, which pass the
+differential product unit and go to every PLC search lane. The lanes score every window on the 1 MHz grid, the shared score
+path keeps the sums in two SRAMs, and a detection goes north. After detection the pilot tracker compares each scattered pilot
+with the one stored a pattern period earlier, and a CORDIC and two loop filters send timing and phase corrections west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``smp_fifo``
+     - ``clk_smp`` to ``clk_core``
+     - 16-entry asynchronous FIFO with Gray pointers through ``sync_cell`` synchronizers
+   * - ``smp_buffer``
+     - ``clk_core``
+     - Four banks B0 to B3, writer with a two-entry queue, two read paths each with its own 4:1 bank mux and capture,
+       forward reader, 16-entry east output FIFO with credits, tag FIFO
+   * - ``cp_corr``
+     - ``clk_core``
+     - Product and energy terms, term memory C, sliding sums, cross-multiplied peak search
+   * - ``diff_prod``
+     - ``clk_core``
+     - Bin port registers, burst tracking, D1 and D2, window energy, broadcast to the lanes
+   * - ``plc_search``, ``plc_lane``
+     - ``clk_core``
+     - ``LANES`` lane accumulators, shared score path with a divider, score memories S0 and S1, detection, frames, misses
+   * - ``pilot_track``, ``cordic``, ``loop_filter``
+     - ``clk_core``
+     - Pilot history H0 and H1, common-phase and slope sums, one shared CORDIC, two PI loop filters
+   * - ``ring_node``
+     - ``clk_ring``
+     - Ring framing, register file, held configuration set, status synchronizers
+   * - ``acq_regs``, ``acq_seq``
+     - ``clk_core``
+     - Core copies of the configuration, status and event handshake, acquisition sequencer
+   * - ``sram_2048x39``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     -
+     - Wrappers of fakeram7_2048x39, ICGx2_ASAP7_75t_L, two-flop synchronizers and reset synchronizers
+
+Throughput
+----------
+
+The bins of a symbol arrive one per core cycle. Every stage behind them takes one bin per cycle, so an 8K symbol's search and
+tracking take 8,192 cycles plus the pipeline tail. The specification's limit is 8,256 cycles from the first bin to the
+correction update. The tail holds the bin pipeline (7 cycles), the score path from window close to the last score write, the
+CORDIC (two angles of 17 stages each) and the loop filters. The testbench's ``workload`` run measures it and prints
+``FIGURE symbol_cycles N``.
+
+An 8K symbol with the longest CP lasts (8,192 + 1,024) / 204.8 MHz = 45 us, so the bins of one symbol always end long
+before the next symbol's bins can start.
+
+Bin pipeline
+------------
+
+The bin index that closes each window is a fixed delay of the FFT, so bin-in to lane update must be at most 8 core cycles.
+The pipeline uses 7 register stages, leaving one spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - ``fft_bin_*`` captured at the east edge
+   * - 2
+     - X(k - 1) and X(k - 2) from the delay line, partial products
+   * - 3
+     - Partial-product compression
+   * - 4
+     - Final add of D1 and D2
+   * - 5
+     - Rounding to 16 + 16 bits each, broadcast root register
+   * - 6
+     - One register copy for each group of four lanes
+   * - 7
+     - Lane accumulator: acc = (clear ? 0 : acc) + s1 D1 + s2 D2, one cycle
+
+Lane h closes its window on a different bin from every other lane, so at most one lane closes in a cycle and one shared
+score path serves them all. Even lanes keep their sums in S0 and odd lanes in S1. Two windows that close in consecutive
+cycles belong to lanes of opposite parity, so each score memory sees at most one read-modify-write every two cycles, and the
+odd read-to-write latency of the read-modify-write keeps a read and a write of one memory out of the same cycle. In 4K mode
+with 20 lanes the pair is busy every cycle, which is the limit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Unit
+     - Contents
+     - Accesses
+   * - B0 to B3
+     - ``smp_buffer``
+     - 8,192 samples of 32 bits, interleaved by address bits 1:0 (4K mode uses 4,096)
+     - The forward stream reads in the bank's own slot, one cycle in four. The write of sample n and the correlator's read
+       of sample n - N are one read-first access, in one of the other three slots
+   * - C
+     - ``cp_corr``
+     - 1,024 product terms (2 x 19 bits) at addresses 0 to 1,023, 1,024 energy terms at 1,024 to 2,047
+     - Four accesses per sample, about 5.37 core cycles per sample
+   * - H0, H1
+     - ``pilot_track``
+     - Last pilot of every subcarrier, 2 x 9 bits and a valid bit, two per word
+     - Read-modify-write per pilot, pilots at least 8 bins apart
+   * - S0, S1
+     - ``plc_search``
+     - Up to 4,080 score sums (20 lanes x 204 candidates), at c x 10 + h / 2
+     - Read-modify-write per closing window
+
+fakeram7_2048x39 has no write mask, so a partial write is a read-modify-write. It gives its output the cycle after an access
+and an unknown value after a cycle without one, so each capture register loads only in the cycle after its own access. Its
+Liberty view is typical only, so every timing figure that rests on it is an estimate, and the constraints derate it by 10%.
+Its chip enable is held low while ``scan_en`` is high.
+
+The memories are not cleared by reset. After a restart the correlator treats every term as zero until it has written it
+again, and takes no peak before N + L new samples. The pilot tracker writes zero words to all of H0 and H1 (2,048 cycles)
+before it starts, and the first preamble symbol of each search writes its scores rather than adding them.
+
+Clocks and modes
+----------------
+
+The three clocks are mutually asynchronous in both modes. The crossings are the sample FIFO's Gray pointers, the
+configuration and status handshake toggles with the held data that they qualify, ``RUN`` and single status bits as levels,
+and the reset synchronizers. Each crossing is bounded by ``set_max_delay`` of one period of the faster clock, with its hold
+check removed. No path inside one clock has a multicycle or false-path exception. Units that work at the sample rate are
+still pipelined at one core cycle a stage.
+
+Every reset asserts asynchronously and releases through its own domain's ``reset_sync``. All other flops have a synchronous
+reset or none, because ASAP7's scan flops have no asynchronous reset. ``scan_mode`` bypasses the reset synchronizers. Mode
+``shift`` holds ``scan_en`` and ``scan_mode`` at 1 by case analysis and runs every clock at 10 ns, and ``func`` holds both at 0.
+
+Each lane, the correlator, the buffer writer, the pilot tracker with its CORDIC, and the score path have a clock gate behind
+``clock_gate``. Its test enable is ``scan_en``, and its enable is ORed with the domain's synchronized reset, so that the
+synchronous resets act behind a closed gate.
+
+Timing budget
+-------------
+
+At 909 ps the setup uncertainty is 27.3 ps, and on-chip variation is taken as 5% early and late on cells and nets. A
+register-to-register stage then has about 700 ps for logic and wire at SS, 0.63 V, 100 C, which is about 16 LVT gate levels.
+The RTL aims at 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Room inside the block
+   * - East inputs (``fft_bin_*``, ``fft_out_ready``)
+     - 410 ps input delay
+     - 909 - 410 - 27 = 472 ps from pin to flop
+   * - East outputs (``fft_out_*``)
+     - 360 ps output delay
+     - 909 - 360 - 27 = 522 ps from flop to pin
+   * - North outputs (``plc_*``)
+     - 400 ps output delay
+     - 482 ps
+   * - West corrections (``fe_corr_*``)
+     - 450 ps output delay
+     - 432 ps
+   * - West samples (``fe_smp_*``, ``clk_smp``)
+     - 2.2 ns input delay
+     - 4,882 - 2,200 - 146 = 2,536 ps
+   * - Ring (``ring_*``, ``clk_ring``)
+     - 4.0 ns input and output delay
+     - 10,000 - 4,000 - 300 = 5,700 ps
+
+Port flops sit within 30 um of their pins. The clock tree holds the port registers within 45 ps of the mean arrival, so the
+tree is balanced over the whole die and not only locally.
+
+The buffer read path is the tightest path through a memory. The SRAM clock-to-output is 218 ps in its Liberty view, 240 ps
+with the 10% derate. The SRAM clock pins hang on their own branch of the tree, about 100 ps ahead of the registers' mean at
+SS. That advance is buffer delay and scales with the corner, to about 55 ps at FF. Each 4:1 bank mux and its capture flops
+then have about 690 ps, so they lie within about 60 um of the ``rd_out`` pins, at the north end of the channels. At FF the
+advance, with the launching flop's clock-to-output, covers most of the SRAM inputs' 50 ps hold plus 8 ps of uncertainty, and
+the channels leave room for one delay cell per SRAM input. The address and data paths into the SRAMs lose the 100 ps, and
+they are short.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis. The core area is set so that standard-cell area plus the 30,483 um2 of the nine
+macros fills 50% of it, the die is a 3:2 rectangle, and the core is inset by 2 um on every side. With about 8,000 um2 of
+cells this gives a die of about 344 x 230 um. The outline is fixed at RTL freeze, and the floorplan script prints the
+figures it computes.
+
+The nine macros (20.33 x 166.6 um each) stand in one row along the north edge, flush with the core's top, and take 74% of the
+core height. Each pair faces its pins into a 14 um channel. A macro mirrored about X (MX) has its pins on the west, and one
+turned by 180 degrees (R180) on the east, so that ``clk``, the address and the enables are at the south end near the logic and
+``rd_out`` is at the north end. The read-side logic (both bank muxes with their captures, and the score and history
+read-modify-writes) is placed at the north end of the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x from west (um)
+     - Object
+   * - 0 to 22
+     - West band: sample FIFO, sample input flops, correction output flops, the ``clk_smp`` domain
+   * - 22 to 133
+     - B0 (R180), channel, B1 (MX), B2 (R180), channel, B3 (MX)
+   * - 139 to 174
+     - C (R180), channel with the correlator's memory side
+   * - 180 to 235
+     - H0 (R180), channel, H1 (MX)
+   * - 241 to 296
+     - S0 (R180), channel, S1 (MX)
+   * - 296 to 314
+     - North pins ``plc_*`` with their output flops
+   * - 314 to 344, y 200 to 230
+     - Keep-out for the chip's process monitor: placement blockage and routing obstructions on M1 to M5
+
+The logic band along the south edge is about 55 um tall. From west to east it holds the buffer writer and the correlator's
+arithmetic, the sequencer and registers, the pilot tracker and CORDIC, then the lanes and the score path, with ``diff_prod``
+against the east edge at the ``fft_bin_*`` pins. The forwarded samples run east along the band through one pipeline stage
+near the middle into the output FIFO at the ``fft_out_*`` pins. Pins sit on M4 on the west and east edges and on M5 on the
+north and south edges, in side order by interface, and the east pins stay below y = 195 um, clear of the keep-out.
+
+Power grid
+----------
+
+The rails are on M1 and M2. M5 straps run vertically over the core and over the macros, where they meet the macros' M4
+power pins. M6 straps run horizontally. M7 straps run vertically through the chip's feed points, VDD at (20 + 40i, 20 + 40j)
+um and VSS at (40 + 40i, 20 + 40j) um from the die's origin, so both rails have feed rows at y = 20 and 60 um inside the logic
+band. M5 straps stop at the keep-out, while M6 and M7 may cross it. With M8 and M9 gone, the M6 and M7 straps take tracks from
+the long buses, so their widths and pitches are set from a static IR run at 2.5% per rail, with 4 mW per SRAM, while leaving
+M6 and M7 tracks for the buses. The block is one level, so the whole 2.5% is its own.
+
+Clock tree
+----------
+
+The ``clk_core`` pin sits at the middle of the south edge. The tree's trunk runs along the logic band with branches up each
+channel. The macros' clock pins hang on their own branch, balanced about 100 ps ahead of the registers at SS. Port registers
+on all three sides stay within 45 ps of the mean. The tree is built at the slow corner and checked at all three.
+
+Scan
+----
+
+Every flop except the reset synchronizers' is replaced by a scan flop after the floorplan. Ten chains are stitched by
+location after the first global placement: 0 to 7 on ``clk_core``, 8 on ``clk_smp`` and 9 on ``clk_ring``. None is longer
+than 1,000 flops, and none ends on a synchronizer's first stage. ASAP7's scan flops have only an inverted output, so the flow
+records each chain's polarity.
+
+Hierarchy
+---------
+
+The block is one flat level. At about 50,000 cells and nine macros a flat run takes minutes in placement, and the only
+replication, the lanes, is small. A flat level keeps the whole IR budget and the port budgets in one place. Flat timing across
+a hierarchy therefore does not apply.
