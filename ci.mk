@@ -1,0 +1,40 @@
+# Checks on every landing, and the project's own checks of a finished layout
+
+SIGNOFF_CONFIG := signoff/ofdm_acq.toml
+CI_CHECKS ?= lock,design,bench
+CI_STEPS := ci-signoff ci-flow ci-early ci-floorplan
+PLACED_DEF := build/ofdm_acq/3_1_gpl.def
+
+.PHONY: ci ci-signoff ci-early ci-floorplan checks-final
+
+# Run every step, even after a failure, and count them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "== ci: $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early -j $(THREADS)
+
+ci-floorplan:
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
+
+# The routed layout against the targets that the sign-off does not measure
+checks-final:
+	@failed=0; \
+	python3 scripts/check_floorplan.py --def build/ofdm_acq/8_final.def || failed=1; \
+	python3 scripts/check_gds_layers.py build/ofdm_acq/8_final.gds || failed=1; \
+	python3 scripts/check_slvt.py build/ofdm_acq/8_final.def || failed=1; \
+	test $$failed -eq 0
