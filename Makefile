@@ -1,0 +1,206 @@
+# Build of ofdm_acq, RTL to GDS
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+DESIGN := ofdm_acq
+LANES ?= 8
+RESULTS := build/$(DESIGN)
+LOGS := $(RESULTS)/logs
+HASHES := $(RESULTS)/hashes
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
+
+# kit files, used where they lie
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TECH_LEF := $(RESULTS)/tech/asap7_tech_m1_m7.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+MEMORY_LIB := $(LIB_DIR)/fakeram7_2048x39.lib
+
+# $(call corner_libs,VT,CORNER)
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+
+# synthesis maps to LVT at SS; repair may swap to SLVT
+LIBS_SYNTH := $(call corner_libs,LVT,SS) $(MEMORY_LIB)
+LIBS_SLOW := $(call corner_libs,LVT,SS) $(call corner_libs,SLVT,SS) $(MEMORY_LIB)
+# The memory has one (typical) view for both corners. The fast corner reads a copy under another
+# library name, since a library read twice is taken once.
+MEMORY_LIB_FAST := $(RESULTS)/tech/fakeram7_2048x39_fast.lib
+LIBS_FAST := $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF) $(MEMORY_LIB_FAST)
+
+# weak cells, latches, scan flops before the swap, inferred clock gates, and flops without a scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+
+export DESIGN LANES RESULTS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS LIBS_SLOW LIBS_FAST SDC_FUNC
+export TOP := $(DESIGN)
+export SDC := $(SDC_FUNC)
+export SYNTH_LIBS := $(LIBS_SYNTH)
+export SYNTH_STAGES := $(abspath $(RESULTS))/synth_stages
+export SYNTH_NETLIST := $(RESULTS)/1_synth.v
+export SYNTH_REPORT := $(RESULTS)/synth_cells.txt
+export RTL_FILES
+
+# A stage runs again only when the content of its inputs changes. Each hash file is rewritten only when
+# the sums of its inputs (and the settings given) differ, so make sees a new date only then.
+define update_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+# $(call run_stage,LOG,COMMAND): run a tool with its log in $(LOGS), and show the flow's own progress lines
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "== $(1): $(2)"
+	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(floorplan|scan_swap|scan_stitch|place|cts|groute|route|eco|finish|metrics|stage|synth_report|tech_lef|checks|picture|equiv|gds|groute_hold|eco_hold):' $(LOGS)/$(1).log; \
+	  echo "== $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(LOGS)/$(1).log"; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(LOGS)/$(1).log; exit $$status; fi
+endef
+
+.PHONY: print-env all synth floorplan place_gpl place cts groute route eco finish ci-flow equiv picture clean FORCE
+all: finish
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place_gpl: $(RESULTS)/3_1_gpl.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+groute: $(RESULTS)/5_groute.odb
+route: $(RESULTS)/6_route.odb
+eco: $(RESULTS)/7_eco.odb
+finish: $(RESULTS)/8_final.gds
+
+# synthesis
+$(HASHES)/synth: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/metrics.tcl $(LIBS_SYNTH) FORCE
+	$(call update_hash,$(LANES) $(DONT_USE) $(RTL_FILES))
+
+$(RESULTS)/1_synth.v: $(HASHES)/synth | $(TECH_LEF) $(MEMORY_LIB_FAST)
+	@rm -rf $(SYNTH_STAGES)
+	$(call run_stage,1_synth,env DONT_USE='$(DONT_USE)' $(SYNTH))
+	$(call run_stage,1_synth_report,env DONT_USE='$(PNR_DONT_USE)' $(PNR) flow/synth_report.tcl)
+
+# technology set-up: the kit's LEF without the layers above M7
+$(HASHES)/tech: $(KIT_TECH_LEF) flow/tech_lef.tcl FORCE
+	$(call update_hash)
+
+$(TECH_LEF): $(HASHES)/tech
+	$(call run_stage,0_tech,tclsh flow/tech_lef.tcl $(KIT_TECH_LEF) $@)
+
+$(MEMORY_LIB_FAST): $(MEMORY_LIB)
+	@mkdir -p $(@D)
+	sed 's/^library *( *fakeram7_2048x39 *)/library(fakeram7_2048x39_fast)/' $< > $@
+
+# $(call pnr_stage,LOG,SCRIPT)
+pnr_stage = $(call run_stage,$(1),env DONT_USE='$(PNR_DONT_USE)' $(PNR) $(2))
+
+# floorplan: outline, macros, pins, keep-out, taps, power grid, scan flops
+$(HASHES)/floorplan: $(RESULTS)/1_synth.v $(TECH_LEF) $(SDC_FUNC) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
+                     flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(HASHES)/floorplan
+	$(call pnr_stage,2_floorplan,flow/floorplan.tcl)
+
+# global placement and scan stitch
+$(HASHES)/place_gpl: $(RESULTS)/2_floorplan.odb $(SDC_FUNC) flow/place_gpl.tcl flow/scan_stitch.tcl flow/checks.tcl \
+                     flow/setup.tcl flow/metrics.tcl FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(RESULTS)/3_1_gpl.odb $(RESULTS)/3_1_gpl.def $(RESULTS)/3_1_gpl.v $(RESULTS)/3_1_gpl_equiv.v $(RESULTS)/scan_chains.tsv &: \
+  $(HASHES)/place_gpl
+	$(call pnr_stage,3_1_gpl,flow/place_gpl.tcl)
+
+# detailed placement and repair
+$(HASHES)/place: $(RESULTS)/3_1_gpl.odb $(SDC_FUNC) flow/place.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(HASHES)/place
+	$(call pnr_stage,3_place,flow/place.tcl)
+
+# clock tree
+$(HASHES)/cts: $(RESULTS)/3_place.odb $(SDC_FUNC) flow/cts.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def &: $(HASHES)/cts
+	$(call pnr_stage,4_cts,flow/cts.tcl)
+
+# global route
+$(HASHES)/groute: $(RESULTS)/4_cts.odb $(SDC_FUNC) flow/groute.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(RESULTS)/5_groute.odb $(RESULTS)/5_groute.def &: $(HASHES)/groute
+	$(call pnr_stage,5_groute,flow/groute.tcl)
+
+# detailed route
+$(HASHES)/route: $(RESULTS)/5_groute.odb $(SDC_FUNC) flow/route.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(RESULTS)/6_route.odb $(RESULTS)/6_route.def &: $(HASHES)/route
+	$(call pnr_stage,6_route,flow/route.tcl)
+
+# ECO round on the routed database
+$(HASHES)/eco: $(RESULTS)/6_route.odb $(SDC_FUNC) flow/eco.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def &: $(HASHES)/eco
+	$(call pnr_stage,7_eco,flow/eco.tcl)
+
+# finish: fill, final database, DEF and netlist, then the GDS merge (M1-M7 only)
+$(HASHES)/finish: $(RESULTS)/7_eco.odb $(SDC_FUNC) flow/finish.tcl flow/gds.py flow/checks.tcl flow/setup.tcl \
+                  flow/metrics.tcl $(CELL_GDS) FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(RESULTS)/8_final.odb $(RESULTS)/8_final.def $(RESULTS)/8_final.v $(RESULTS)/8_final.gds $(RESULTS)/8_final.lef \
+  $(RESULTS)/8_final.sdc $(RESULTS)/8_final.spef &: $(HASHES)/finish
+	$(call pnr_stage,8_final,flow/finish.tcl)
+	$(call run_stage,8_gds,$(LAYOUT_EDITOR) -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(RESULTS)/8_final.def -rd gds_file=$(RESULTS)/8_final.gds -rd top=$(DESIGN) \
+	  -rd tech_lef=$(abspath $(TECH_LEF)) -rd lefs='$(CELL_LEFS)' -rd gds_files='$(CELL_GDS)')
+
+# CI: synthesis through global placement, then equivalence of that netlist with the RTL
+ci-flow: place_gpl equiv
+
+$(HASHES)/equiv: $(RESULTS)/3_1_gpl_equiv.v $(RTL_FILES) $(EQUIV_JOB) tools/equiv.mk FORCE
+	$(call update_hash,$(LANES))
+
+$(RESULTS)/equiv/passed: $(HASHES)/equiv
+	$(call run_stage,equiv,$(MAKE) --no-print-directory -f tools/equiv.mk -f tools/tools.mk RESULTS=$(RESULTS) \
+	  LIBS_SLOW='$(LIBS_SLOW)' check)
+	@touch $@
+
+equiv: $(RESULTS)/equiv/passed
+
+# picture of a stage's DEF: make picture STAGE=3_place
+STAGE ?= 3_place
+picture: $(RESULTS)/$(STAGE).def
+	$(call run_stage,picture_$(STAGE),env QT_QPA_PLATFORM=offscreen STAGE=$(STAGE) $(VIEWER) flow/picture.tcl)
+
+clean:
+	rm -rf $(RESULTS)
+
+FORCE:
+
+# print the settings that the flow's scripts read, for a session by hand: eval $(make -s print-env)
+print-env:
+	@echo export $(foreach name,DESIGN LANES RESULTS THREADS PLATFORM_DIR TECH_LEF SDC_FUNC,$(name)='$($(name))') \
+	  CELL_LEFS='"$(CELL_LEFS)"' LIBS_SLOW='"$(LIBS_SLOW)"' LIBS_FAST='"$(LIBS_FAST)"' DONT_USE='"$(PNR_DONT_USE)"'
+
+# checks on every landing (kept beside the constraints)
+-include ci.mk

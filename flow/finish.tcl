@@ -1,0 +1,31 @@
+# Finish: fill, final database, netlist and views
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/metrics.tcl
+
+read_db $::env(RESULTS)/7_eco.odb
+set_wire_estimates
+set_layers
+
+# fill the gaps in the rows, then join the fillers' supply pins
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_legal
+check_slvt 28
+check_supplies
+
+write_stage 8_final
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(RESULTS)/8_final.v
+write_abstract_lef $::env(RESULTS)/8_final.lef
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS)/8_final.spef
+set ::clock_tree_built 1
+read_constraints
+write_sdc $::env(RESULTS)/8_final.sdc
+report_checks -path_delay max -corner slow -group_path_count 3
+report_checks -path_delay min -corner fast -group_path_count 3
+puts [format "finish: WNS %.1f ps, TNS %.1f ps at the slow corner, hold WNS %.1f ps at the fast corner" \
+  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [hold_slack]]
+check_constraints
+record_metrics finish

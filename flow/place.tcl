@@ -1,0 +1,52 @@
+# Detailed placement and repair
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/metrics.tcl
+
+read_db $::env(RESULTS)/3_1_gpl.odb
+read_constraints
+set_wire_estimates
+set_layers
+set_cell_limits
+
+# legalize, then repair slew, load and fanout
+detailed_placement
+estimate_parasitics -placement
+scan_enable free
+repair_design
+scan_enable held
+
+# repair setup at the slow corner, then place the new cells
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 3
+report_design_area
+lassign [cell_figures] cells area slvt
+puts [format "place: WNS %.1f ps, TNS %.1f ps at the slow corner" \
+  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+puts [format "place: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+# utilization: cells, taps and macros over the core
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+puts [format "place: utilization %.1f%% (%.1f of %.1f um2)" [expr {100 * $used / $core_area}] $used $core_area]
+
+check_constraints
+check_macros 30.0
+check_legal
+check_slvt 28
+check_supplies
+record_metrics place
+write_stage 3_place

@@ -1,0 +1,33 @@
+# Global placement and scan stitch
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/metrics.tcl
+
+read_db $::env(RESULTS)/2_floorplan.odb
+read_constraints
+set_wire_estimates
+set_layers
+set_cell_limits
+
+global_placement -timing_driven -density 0.60
+source [file dirname [info script]]/scan_stitch.tcl
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+check_constraints
+check_macros 30.0
+check_supplies -floorplanning
+record_metrics place_gpl
+
+write_stage 3_1_gpl
+write_verilog -remove_cells {TAPCELL*} $::env(RESULTS)/3_1_gpl.v
+
+# Write a copy of the netlist without the scan outputs, which the RTL ties low, for the equivalence check.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    $bterm disconnect
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells {TAPCELL*} $::env(RESULTS)/3_1_gpl_equiv.v

@@ -1,0 +1,149 @@
+# Common set-up of every layout stage
+set_thread_count $::env(THREADS)
+
+# read the technology and the cells where no database carries them
+proc read_technology {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+}
+
+# read the slow and fast corners, memories last
+define_corners slow fast
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+
+# read the constraints of the functional mode, failing on any object that matches nothing
+# Read scan_en free, then hold it at 0 by default as the functional mode does. Hold repair and the
+# buffering of scan_en free it again, so that the shift paths (QN to the next SI) get hold repair too.
+set ::scan_en_free 1
+proc scan_enable {state} {
+  if {$state eq "held"} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+# worst hold slack at the fast corner, shift paths included
+proc hold_slack {} {
+  scan_enable free
+  set slack [worst_slack -min -corner fast]
+  scan_enable held
+  return $slack
+}
+
+proc read_constraints {} {
+  with_output_to_variable messages { read_sdc $::env(SDC_FUNC) }
+  puts -nonewline $messages
+  set unmatched [regexp -all -line {not found\.|does nothing} $messages]
+  if {$unmatched} {
+    error "checks: $unmatched constraints of $::env(SDC_FUNC) match nothing"
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  scan_enable held
+}
+
+# set wire estimates (M1-M7 from the kit's correlation figures)
+proc set_wire_estimates {} {
+  set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1e-10
+  set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 1.84542E-01
+  set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.53955E-01
+  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 1.89434E-01
+  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.71593E-01
+  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 1.76146E-01
+  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01
+  foreach via {V1 V2 V3} {
+    set_layer_rc -via $via -resistance 1.72E-02
+  }
+  foreach via {V4 V5} {
+    set_layer_rc -via $via -resistance 1.18E-02
+  }
+  set_layer_rc -via V6 -resistance 8.20E-03
+  set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
+  # The clock is routed on M4 and M5, so its wires take M5's figures, not the kit's 51 ohm/um.
+  set_wire_rc -clock -layer M5
+}
+
+# limit routing to M2-M7, clocks to M4-M7
+proc set_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# bar cells without use here (weak xp cells, latches, flops without a scan twin)
+proc set_cell_limits {} {
+  set_dont_use $::env(DONT_USE)
+}
+
+# follow a clock net back through clock gates and buffers to its port
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Pad hold at the fast corner: one buffer in front of each end under the margin per round, where the slow
+# corner leaves room for it. Ends are all (empty list) or the pins given. The new nets stay unannotated
+# until the caller estimates or extracts again.
+proc pad_hold {name margin {ends {}}} {
+  scan_enable free
+  for {set round 0} {$round < 4} {incr round} {
+    set padded 0
+    set options [list -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $ends]} {
+      lappend options -to $ends
+    }
+    foreach path [find_timing_paths {*}$options] {
+      set pin [$path pin]
+      if {[get_property $pin slack_max] < 40.0} {
+        continue
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+        -buffer_name ${name}_${round} -net_name ${name}_${round}
+      incr padded
+    }
+    puts "$name: round $round padded $padded hold ends"
+    if {!$padded} {
+      break
+    }
+  }
+  scan_enable held
+}
+
+# write a stage's database and DEF
+proc write_stage {name} {
+  write_db $::env(RESULTS)/$name.odb
+  write_def $::env(RESULTS)/$name.def
+  puts "stage: wrote $name.odb and $name.def"
+}
