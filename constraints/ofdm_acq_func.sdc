@@ -62,9 +62,9 @@ set_output_delay {*}$core_edge -min 0 $fft_outputs
 set_output_delay {*}$core_edge -max 400 [get_ports plc_*]
 set_output_delay {*}$core_edge -min 0 [get_ports plc_*]
 
-# Scan chains 0 to 7 and the test controls, 40% of the period
-set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# Scan chains 0 to 13 and the test controls, 40% of the period
+set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 set_input_delay {*}$core_edge -max 363.6 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set_output_delay {*}$core_edge -max 363.6 $core_scan_outputs
@@ -77,11 +77,11 @@ set smp_edge [at_mean_arrival clk_smp]
 set_input_delay {*}$smp_edge -max 2200 [get_ports fe_smp_*]
 set_input_delay {*}$smp_edge -min 0 [get_ports fe_smp_*]
 
-# Scan chain 8, 40% of the period
-set_input_delay {*}$smp_edge -max 1952.8 [get_ports {scan_in[8]}]
-set_input_delay {*}$smp_edge -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$smp_edge -max 1952.8 [get_ports {scan_out[8]}]
-set_output_delay {*}$smp_edge -min 0 [get_ports {scan_out[8]}]
+# Scan chain 14, 40% of the period
+set_input_delay {*}$smp_edge -max 1952.8 [get_ports {scan_in[14]}]
+set_input_delay {*}$smp_edge -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$smp_edge -max 1952.8 [get_ports {scan_out[14]}]
+set_output_delay {*}$smp_edge -min 0 [get_ports {scan_out[14]}]
 
 # clk_ring
 set ring_edge [at_mean_arrival clk_ring]
@@ -95,11 +95,11 @@ set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max 4000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
-# Scan chain 9, 40% of the period
-set_input_delay {*}$ring_edge -max 4000 [get_ports {scan_in[9]}]
-set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$ring_edge -max 4000 [get_ports {scan_out[9]}]
-set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[9]}]
+# Scan chain 15, 40% of the period
+set_input_delay {*}$ring_edge -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_edge -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 set resets [get_ports {rst_core_n rst_smp_n rst_ring_n}]

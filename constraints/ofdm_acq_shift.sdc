@@ -49,9 +49,9 @@ set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max 4000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
-# Scan chains 0 to 7 and the test controls
-set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# Scan chains 0 to 13 and the test controls
+set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 set_input_delay {*}$core_edge -max 4000 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set_output_delay {*}$core_edge -max 4000 $core_scan_outputs
@@ -60,19 +60,19 @@ set_output_delay {*}$core_edge -min 0 $core_scan_outputs
 # clk_smp
 set smp_edge [at_mean_arrival clk_smp]
 
-# West samples and scan chain 8
-set smp_inputs [get_ports {fe_smp_* scan_in[8]}]
+# West samples and scan chain 14
+set smp_inputs [get_ports {fe_smp_* scan_in[14]}]
 set_input_delay {*}$smp_edge -max 4000 $smp_inputs
 set_input_delay {*}$smp_edge -min 0 $smp_inputs
-set_output_delay {*}$smp_edge -max 4000 [get_ports {scan_out[8]}]
-set_output_delay {*}$smp_edge -min 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$smp_edge -max 4000 [get_ports {scan_out[14]}]
+set_output_delay {*}$smp_edge -min 0 [get_ports {scan_out[14]}]
 
 # clk_ring
 set ring_edge [at_mean_arrival clk_ring]
 
-# South ring, with the ring_id strap timed like the ring's data, and scan chain 9
-set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_id* scan_in[9]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[9]}]
+# South ring, with the ring_id strap timed like the ring's data, and scan chain 15
+set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_id* scan_in[15]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[15]}]
 set_input_delay {*}$ring_edge -max 4000 $ring_inputs
 set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max 4000 $ring_outputs

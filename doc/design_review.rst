@@ -144,8 +144,43 @@ Second review
      - serious
      - After detection h0 is held. Consecutive missed preambles are counted, frames with a bad preamble symbol are not
        counted, and ``LOSS_COUNT`` misses return to timing search with ``LOSS_OF_LOCK`` set.
-     - ``overrun`` (a bad preamble symbol is not counted); a run with the preamble removed after lock is not in the
-       testbench yet and is listed as a miss.
+     - ``false_hit``: after detection a frame without its preamble is a miss, and with ``LOSS_COUNT`` = 1 the block
+       returns to timing search with ``LOSS_OF_LOCK`` set. A lost preamble symbol that is bad, and so not counted, is not in
+       a run yet.
+
+Changes after the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The plan's ten chains put every ``clk_core`` flop on chains 0 to 7. The first synthesis holds about 10,800
+       ``clk_core`` flops at eight lanes, so a core chain needs about 1,350 flops against the limit of 1,000.
+     - moderate
+     - Sixteen chains: 0 to 13 on ``clk_core`` (about 780 flops each), 14 on ``clk_smp`` and 15 on ``clk_ring``, with
+       ``scan_in`` and ``scan_out`` 16 bits wide.
+     - The floorplan and scan target check on the placed layout, and the scan shift simulation through every chain.
+   * - R13
+     - A ready input that has to pass a port register cannot serve a valid/ready source with registered outputs: the
+       source learns of a transfer a cycle late and sends the sample twice.
+     - moderate
+     - ``fft_out_ready`` is the one input with logic behind its pin: it advances the head of the east output FIFO through
+       about two gates. Its 410 ps input delay leaves about 470 ps, so the path is short against its budget.
+     - Placed timing of the ``fft_out_ready`` path; ``stalls``.
+   * - R14
+     - With a pin register and an output register only, the ring node must answer a header before it knows whether a data
+       word follows, so the lone-header rule needed logic behind the ``ring_in_valid`` pin.
+     - minor
+     - The ring latency is three ``clk_ring`` cycles, and the answer is decided with the next word's valid already
+       registered.
+     - ``ring_access`` (a lone header passes unexecuted).
 
 The first review also checked these and found them sound: macro orientations against the LEF's pin order, score capacity at
 20 lanes (2,040 of 2,048 words per memory), one window closing per cycle for every lane count up to 20 in both modes, four

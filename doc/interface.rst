@@ -63,7 +63,8 @@ Ports
 -----
 
 Every input has a register right behind it and every output comes from a register, with no logic between pin and flop.
-Budgets are given against the mean clock arrival at the registers.
+The one exception is ``fft_out_ready``, which advances the output FIFO in the same cycle, as valid/ready needs. Budgets are
+given against the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +138,13 @@ Budgets are given against the mean clock arrival at the registers.
    * - South
      - ``scan_en``, ``scan_mode``, ``scan_in``
      - in
-     - 1, 1, 10
+     - 1, 1, 16
      - see Test
      - 40% of the chain's clock in ``func``, 4.0 ns in ``shift``
    * - South
      - ``scan_out``
      - out
-     - 10
+     - 16
      - see Test
      - as ``scan_in``
 
@@ -433,8 +434,8 @@ Test
 ----
 
 ``scan_mode`` high bypasses the reset synchronizers, so the scan controls every reset. ``scan_en`` high selects the scan
-path of every scan flop, opens every clock gate and holds every SRAM chip enable low. There are ten chains: 0 to 7 on
-``clk_core``, 8 on ``clk_smp`` and 9 on ``clk_ring``. They are inserted in layout, so the RTL ties ``scan_out`` low. Each
+path of every scan flop, opens every clock gate and holds every SRAM chip enable low. There are sixteen chains: 0 to 13
+on ``clk_core``, 14 on ``clk_smp`` and 15 on ``clk_ring``, none longer than 1,000 flops. They are inserted in layout, so the RTL ties ``scan_out`` low. Each
 chain's polarity (an odd number of inversions through ASAP7's QN-only scan flops) is listed in the chain file that the flow
 writes.
 

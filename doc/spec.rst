@@ -257,9 +257,10 @@ on all three sides stay within 45 ps of the mean. The tree is built at the slow 
 Scan
 ----
 
-Every flop except the reset synchronizers' is replaced by a scan flop after the floorplan. Ten chains are stitched by
-location after the first global placement: 0 to 7 on ``clk_core``, 8 on ``clk_smp`` and 9 on ``clk_ring``. None is longer
-than 1,000 flops, and none ends on a synchronizer's first stage. ASAP7's scan flops have only an inverted output, so the flow
+Every flop except the reset synchronizers' is replaced by a scan flop after the floorplan. Sixteen chains are stitched by
+location after the first global placement: 0 to 13 on ``clk_core``, 14 on ``clk_smp`` and 15 on ``clk_ring``. The count
+follows from the flops: about 10,800 on ``clk_core`` at eight lanes need at least 11 chains under the limit of 1,000 flops,
+and 14 leave room for growth at about 780 each. None ends on a synchronizer's first stage. ASAP7's scan flops have only an inverted output, so the flow
 records each chain's polarity.
 
 Hierarchy

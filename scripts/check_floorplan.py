@@ -344,7 +344,7 @@ def check_chains(block, path):
     chains = {}
     for chain, position, name, clock, polarity in rows:
         chains.setdefault(chain, []).append((position, name, clock, polarity))
-    report("chains/count", sorted(chains) == sorted(CHAIN_CLOCKS), f"{len(chains)} chains numbered {some(sorted(chains), 12)} (plan 0 to 9)")
+    report("chains/count", sorted(chains) == sorted(CHAIN_CLOCKS), f"{len(chains)} chains numbered {some(sorted(chains), 12)} (plan 0 to 15)")
     instances = {plain(inst.getName()): inst for inst in block.getInsts()}
     listed = [name for chain, _, name, _, _ in rows if name != f"scan_out[{chain}]"]
     counted = collections.Counter(listed)
