@@ -183,7 +183,9 @@ Bin input from the FFT
 ----------------------
 
 The FFT returns one burst of N bins per forwarded symbol, in the order that the symbols were sent. A burst is N consecutive
-cycles with ``fft_bin_valid`` high and ``fft_bin_index`` counting 0 to N - 1. Bin k is subcarrier k, with no shift. A bin with
+cycles with ``fft_bin_valid`` high and ``fft_bin_index`` counting 0 to N - 1. Bin k is subcarrier k, with no shift. At
+least 32 core cycles must pass between the last bin of one burst and the first bin of the next, because the search decides
+what the next symbol is scored against from the end of the last one. A bin with
 index 0 always starts a burst. A break (valid low, or an index that does not follow the last) ends the burst early, and the
 rest of that symbol is treated as bad. Each burst counts as one received symbol, bad or not, except that a burst that returns
 while the sequencer is idle or in timing search is ignored and not counted, since it belongs to a symbol sent before the
