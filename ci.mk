@@ -1,7 +1,7 @@
 # Checks on every landing, and the project's own checks of a finished layout
 
 SIGNOFF_CONFIG := signoff/ofdm_acq.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := ci-signoff ci-flow ci-early ci-floorplan
 PLACED_DEF := build/ofdm_acq/3_1_gpl.def
 
