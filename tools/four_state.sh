@@ -1,15 +1,17 @@
 #!/bin/bash
 # Four-state reset check in poppy
 
-usage="usage: tools/four_state.sh [--rtl-dir DIR] [--out DIR] [--seed N] [--threads N]"
+usage="usage: tools/four_state.sh [--rtl-dir DIR] [--out DIR] [--lanes N] [--seed N] [--threads N]"
 rtl_dir=rtl
 out=build/four_state/run
+lanes=8
 seed=1
 threads=3
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl-dir) rtl_dir=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --lanes) lanes=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     *) echo "$usage"; exit 2 ;;
@@ -50,7 +52,7 @@ fi
 # list the design's files, with rtl/ taken from the folder given
 mkdir -p "$out"
 files="$out/files.f"
-if ! python3 - "$rtl_dir" "$files" <<'EOF'
+if ! python3 - "$rtl_dir" "$files" 2>&1 <<'EOF'
 import json, os, sys
 rtl_dir, listing = sys.argv[1], sys.argv[2]
 design = json.load(open("design.json"))
@@ -72,9 +74,9 @@ check ok "file list: $files"
 
 # Run in four states: the memories and every flop without a reset start unknown.
 log="$out/sim.log"
-echo "run: poppy sim -f $files --top four_state_tb --seed $seed"
+echo "run: poppy sim -f $files --top four_state_tb -G LANES=$lanes --seed $seed"
 start=$(date +%s)
-timeout 1800 poppy sim -f "$files" --top four_state_tb --seed "$seed" --threads "$threads" \
+timeout 1800 poppy sim -f "$files" --top four_state_tb -G LANES="$lanes" --seed "$seed" --threads "$threads" \
   --build-threads "$threads" 2>&1 | tee "$log" | grep --line-buffered -E '^(reset|check|ring|INFO|four-state)'
 status=${PIPESTATUS[0]}
 echo "run: exit $status after $(( $(date +%s) - start )) s, log $log"
