@@ -28,8 +28,7 @@ ABOVE_TOP = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 EAST_PIN_TOP_UM = 195.0
 CLOCK_PIN_TOLERANCE_UM = 10.0
 CHAIN_LIMIT = 1000
-CHAIN_CLOCKS = {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "clk_core", 4: "clk_core", 5: "clk_core",
-                6: "clk_core", 7: "clk_core", 8: "clk_smp", 9: "clk_ring"}
+CHAIN_CLOCKS = {**{number: "clk_core" for number in range(14)}, 14: "clk_smp", 15: "clk_ring"}
 
 # Macro row from west to east, with the orientation that brings clk and address to the south end
 MACRO_PLAN = [
