@@ -56,6 +56,63 @@ with the one stored a pattern period earlier, and a CORDIC and two loop filters 
      -
      - Wrappers of fakeram7_2048x39, ICGx2_ASAP7_75t_L, two-flop synchronizers and reset synchronizers
 
+Size
+----
+
+The plan put the block at about 52,500 cells before placement with 16 lanes. The first synthesis of the full RTL gave
+54,209 cells at 16 lanes, and 57,009 after detailed placement and repair. A lane costs about 470 cells after synthesis, so
+``LANES`` = 8 is the setting within 8 to 20 that comes nearest 50,000 placed cells. The table gives the synthesis of the
+block at eight lanes (flow run in ``build/pd``, 49,102 cells and 11,696 flops, after unread registers were removed from the
+RTL) against the plan's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan estimate
+     - Synthesized cells
+     - Flops
+   * - ``smp_fifo``
+     - 1,500
+     - 2,118
+     - 627
+   * - ``smp_buffer``
+     - 3,500
+     - 4,520
+     - 1,208
+   * - ``cp_corr``
+     - 9,000
+     - 9,890
+     - 1,935
+   * - ``diff_prod``
+     - 7,000
+     - 9,227
+     - 2,398
+   * - ``plc_search`` with 8 lanes
+     - 22,000 (16 lanes)
+     - 9,430
+     - 2,361
+   * - ``pilot_track`` with ``cordic`` and ``loop_filter``
+     - 6,000
+     - 10,153
+     - 2,284
+   * - ``ring_node``
+     - 1,500
+     - 2,310
+     - 525
+   * - ``acq_regs``, ``acq_seq``
+     - 1,500
+     - 967
+     - 356
+   * - Wrappers, reset synchronizers and top-level glue
+     - 200
+     - 487
+     - 14
+
+The plan underestimated the tracker, whose CORDIC alone holds 16 pipelined stages of 21-bit additions, and the
+differential product unit, whose two complex products are pipelined over three stages. The lanes came in at about half the
+plan's cost. After placement, repair, the clock tree and hold repair the routed block holds about 54,400 cells.
+
 Throughput
 ----------
 
