@@ -8,7 +8,7 @@ include tools/tools.mk
 
 DESIGN := ofdm_acq
 LANES ?= 8
-RESULTS := build/$(DESIGN)
+RESULTS ?= build/$(DESIGN)
 LOGS := $(RESULTS)/logs
 HASHES := $(RESULTS)/hashes
 
@@ -44,7 +44,8 @@ LIBS_FAST := $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF) $(MEMORY_LIB
 
 # weak cells, latches, scan flops before the swap, inferred clock gates, and flops without a scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
-PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+# Layout also bars the clock inverters, which repair otherwise puts on data nets such as the scan outputs.
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* CKINVDC*
 
 export DESIGN LANES RESULTS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS LIBS_SLOW LIBS_FAST SDC_FUNC
 export TOP := $(DESIGN)
@@ -69,12 +70,13 @@ define run_stage
 	@mkdir -p $(LOGS)
 	@echo "== $(1): $(2)"
 	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(floorplan|scan_swap|scan_stitch|place|cts|groute|route|eco|finish|metrics|stage|synth_report|tech_lef|checks|picture|equiv|gds|groute_hold|eco_hold):' $(LOGS)/$(1).log; \
+	  grep -E '^(floorplan|scan_swap|scan_stitch|place_gpl|place|cts|clocks|groute|route|eco|finish|views|metrics|stage|synth_report|tech_lef|checks|picture|equiv|gds|groute_hold|eco_hold|memory_hold):' $(LOGS)/$(1).log; \
 	  echo "== $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(LOGS)/$(1).log"; \
 	  if [ $$status -ne 0 ]; then tail -n 30 $(LOGS)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: print-env all synth floorplan place_gpl place cts groute route eco finish ci-flow equiv picture clean FORCE
+.PHONY: print-env all synth floorplan place_gpl place cts groute route eco finish views signoff ci-flow equiv picture \
+  clean FORCE
 all: finish
 
 synth: $(RESULTS)/1_synth.v
@@ -85,7 +87,7 @@ cts: $(RESULTS)/4_cts.odb
 groute: $(RESULTS)/5_groute.odb
 route: $(RESULTS)/6_route.odb
 eco: $(RESULTS)/7_eco.odb
-finish: $(RESULTS)/8_final.gds
+finish: $(RESULTS)/8_final.gds views
 
 # synthesis
 $(HASHES)/synth: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/metrics.tcl $(LIBS_SYNTH) FORCE
@@ -107,8 +109,9 @@ $(MEMORY_LIB_FAST): $(MEMORY_LIB)
 	@mkdir -p $(@D)
 	sed 's/^library *( *fakeram7_2048x39 *)/library(fakeram7_2048x39_fast)/' $< > $@
 
-# $(call pnr_stage,LOG,SCRIPT)
+# $(call pnr_stage,LOG,SCRIPT) and $(call pnr_stage_env,LOG,SETTINGS,SCRIPT)
 pnr_stage = $(call run_stage,$(1),env DONT_USE='$(PNR_DONT_USE)' $(PNR) $(2))
+pnr_stage_env = $(call run_stage,$(1),env DONT_USE='$(PNR_DONT_USE)' $(2) $(PNR) $(3))
 
 # floorplan: outline, macros, pins, keep-out, taps, power grid, scan flops
 $(HASHES)/floorplan: $(RESULTS)/1_synth.v $(TECH_LEF) $(SDC_FUNC) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
@@ -135,7 +138,7 @@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(HASHES)/place
 	$(call pnr_stage,3_place,flow/place.tcl)
 
 # clock tree
-$(HASHES)/cts: $(RESULTS)/3_place.odb $(SDC_FUNC) flow/cts.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
+$(HASHES)/cts: $(RESULTS)/3_place.odb $(SDC_FUNC) flow/cts.tcl flow/clocks.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
 	$(call update_hash,$(PNR_DONT_USE))
 
 $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def &: $(HASHES)/cts
@@ -149,21 +152,21 @@ $(RESULTS)/5_groute.odb $(RESULTS)/5_groute.def &: $(HASHES)/groute
 	$(call pnr_stage,5_groute,flow/groute.tcl)
 
 # detailed route
-$(HASHES)/route: $(RESULTS)/5_groute.odb $(SDC_FUNC) flow/route.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
+$(HASHES)/route: $(RESULTS)/5_groute.odb $(SDC_FUNC) flow/route.tcl flow/clocks.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
 	$(call update_hash,$(PNR_DONT_USE))
 
 $(RESULTS)/6_route.odb $(RESULTS)/6_route.def &: $(HASHES)/route
 	$(call pnr_stage,6_route,flow/route.tcl)
 
 # ECO round on the routed database
-$(HASHES)/eco: $(RESULTS)/6_route.odb $(SDC_FUNC) flow/eco.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
+$(HASHES)/eco: $(RESULTS)/6_route.odb $(SDC_FUNC) flow/eco.tcl flow/clocks.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
 	$(call update_hash,$(PNR_DONT_USE))
 
 $(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def &: $(HASHES)/eco
 	$(call pnr_stage,7_eco,flow/eco.tcl)
 
 # finish: fill, final database, DEF and netlist, then the GDS merge (M1-M7 only)
-$(HASHES)/finish: $(RESULTS)/7_eco.odb $(SDC_FUNC) flow/finish.tcl flow/gds.py flow/checks.tcl flow/setup.tcl \
+$(HASHES)/finish: $(RESULTS)/7_eco.odb $(SDC_FUNC) flow/finish.tcl flow/gds.py flow/clocks.tcl flow/checks.tcl flow/setup.tcl \
                   flow/metrics.tcl $(CELL_GDS) FORCE
 	$(call update_hash,$(PNR_DONT_USE))
 
@@ -173,6 +176,34 @@ $(RESULTS)/8_final.odb $(RESULTS)/8_final.def $(RESULTS)/8_final.v $(RESULTS)/8_
 	$(call run_stage,8_gds,$(LAYOUT_EDITOR) -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd def_file=$(RESULTS)/8_final.def -rd gds_file=$(RESULTS)/8_final.gds -rd top=$(DESIGN) \
 	  -rd tech_lef=$(abspath $(TECH_LEF)) -rd lefs='$(CELL_LEFS)' -rd gds_files='$(CELL_GDS)')
+
+# timing views of the routed block: Liberty and SPEF per corner, each corner in a session of its own
+VIEWS_SDC := $(RESULTS)/views/$(DESIGN)_views.sdc
+CORNERS_VIEWS := slow fast
+
+$(VIEWS_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@grep -q '^set_driving_cell' $< || { echo "views: $< sets no driving cell to leave out"; exit 1; }
+	{ echo '# Generated by the Makefile from $<, without set_driving_cell'; grep -v '^set_driving_cell' $<; } > $@
+
+$(RESULTS)/8_final_%.lib $(RESULTS)/8_final_%.spef: $(RESULTS)/8_final.odb $(VIEWS_SDC) flow/views.tcl flow/setup.tcl
+	$(call pnr_stage_env,8_views_$*,CORNERS=$* SDC_FUNC=$(VIEWS_SDC),flow/views.tcl)
+
+views: $(foreach corner,$(CORNERS_VIEWS),$(RESULTS)/8_final_$(corner).lib $(RESULTS)/8_final_$(corner).spef)
+
+# Sign-off: the flow to GDS and views from this checkout, every check of the sign-off configuration in
+# both modes, then the project's own checks of the routed block
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
+
+signoff: finish
+	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks-final
+	@if [ -f scripts/checks.mk ]; then \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk scan-sim four-state \
+	    SCAN_SIM_NETLIST=$(RESULTS)/8_final.v SCAN_SIM_CHAINS=$(RESULTS)/scan_chains.tsv; \
+	fi
 
 # CI: synthesis through global placement, then equivalence of that netlist with the RTL
 ci-flow: place_gpl equiv

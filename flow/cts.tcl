@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/metrics.tcl
+source [file dirname [info script]]/clocks.tcl
 
 read_db $::env(RESULTS)/3_place.odb
 read_constraints
@@ -12,10 +13,12 @@ set_cell_limits
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer BUFx4_ASAP7_75t_L
-set memory_advance 100.0
+# Aim the memories 108 ps ahead of the registers on estimated wires, because extraction after routing
+# reads the lead 8 to 9 ps smaller, and the target is 100 ps at the slow corner.
+set memory_advance 108.0
 
 # Take the memories' clock pins off their nets, so that the tree balances the registers alone.
-# They get a branch of their own below, about 100 ps ahead of the registers at the slow corner.
+# They get a branch of their own below, ahead of the registers by the advance.
 set memory_sources {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -36,29 +39,6 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# mean arrival and spread of the registers of one clock at the slow corner, memories aside
-set macro_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isBlock]} {
-      lappend macro_masters [$master getName]
-    }
-  }
-}
-proc register_arrivals {clock} {
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    if {[get_property [$pin instance] ref_name] in $::macro_masters} {
-      continue
-    }
-    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
-  }
-  return $arrivals
-}
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
 # make a buffer at a place, input and output on the nets given
 proc add_buffer {name master_name x y input output} {
   set block [ord::get_db_block]
@@ -68,6 +48,14 @@ proc add_buffer {name master_name x y input output} {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+# latest arrival of a branch's memories at the slow corner
+proc memory_arrivals {clock_pins} {
+  lmap pin $clock_pins { get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise }
+}
+proc memory_latest {clock_pins} {
+  tcl::mathfunc::max {*}[memory_arrivals $clock_pins]
 }
 
 # One branch for each source net: a head buffer at the source, a tree of its own over the memories, and a
@@ -85,7 +73,8 @@ dict for {source_name clock_pins} $memory_sources {
     lassign [[lindex [$source getBTerms] 0] getFirstPinLocation] found source_x source_y
   }
   set branch_net [odb::dbNet_create $block "clk_memory_$branch"]
-  set chain [add_buffer "clk_memory_head_$branch" BUFx12f_ASAP7_75t_L $source_x $source_y $source $branch_net]
+  set head [add_buffer "clk_memory_head_$branch" BUFx12f_ASAP7_75t_L $source_x $source_y $source $branch_net]
+  set chain $head
   foreach pin $clock_pins {
     $pin connect $branch_net
   }
@@ -94,93 +83,54 @@ dict for {source_name clock_pins} $memory_sources {
     -root_buf BUFx12f_ASAP7_75t_L
   set_propagated_clock [all_clocks]
 
+  # Add delay buffers ahead of the head while that brings the latest memory closer to the target.
   set stages 0
-  while 1 {
-    estimate_parasitics -placement
-    set arrivals [lmap pin $clock_pins {
-      get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise
-    }]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    if {$latest >= $target - 10.0 || $stages >= 40} {
-      break
-    }
+  estimate_parasitics -placement
+  set latest [memory_latest $clock_pins]
+  while {$latest < $target && $stages < 40} {
     set chain_net [odb::dbNet_create $block "clk_memory_chain_${branch}_$stages"]
     [$chain findITerm A] disconnect
     [$chain findITerm A] connect $chain_net
+    set previous $chain
     set chain [add_buffer "clk_memory_chain_buffer_${branch}_$stages" $clock_buffer $source_x $source_y $source $chain_net]
+    estimate_parasitics -placement
+    set later [memory_latest $clock_pins]
+    if {abs($later - $target) >= abs($latest - $target)} {
+      odb::dbInst_destroy $chain
+      [$previous findITerm A] disconnect
+      [$previous findITerm A] connect $source
+      odb::dbNet_destroy $chain_net
+      set chain $previous
+      estimate_parasitics -placement
+      break
+    }
+    set latest $later
     incr stages
   }
-  puts [format "cts: memory branch %d from %s, %d delay buffers, memories at %.1f to %.1f ps, registers' mean %.1f ps" \
-    $branch $source_name $stages [tcl::mathfunc::min {*}$arrivals] $latest [expr {$target + $memory_advance}]]
+
+  # size the last delay buffer, then the head, for a finer step than a delay buffer
+  foreach inst [expr {$chain eq $head ? [list $head] : [list $chain $head]}] {
+    set best_master [$inst getMaster]
+    foreach size {24 16f 12f 10 8 6f 5 4 3 2} {
+      set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+      $inst swapMaster $master
+      estimate_parasitics -placement
+      set later [memory_latest $clock_pins]
+      if {abs($later - $target) < abs($latest - $target)} {
+        set latest $later
+        set best_master $master
+      }
+    }
+    $inst swapMaster $best_master
+  }
+  estimate_parasitics -placement
+  set arrivals [memory_arrivals $clock_pins]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts [format "cts: memory branch %d from %s, %d delay buffers, head %s, memories at %.1f to %.1f ps, registers' mean %.1f ps" \
+    $branch $source_name $stages [[$head getMaster] getName] [tcl::mathfunc::min {*}$arrivals] $latest [expr {$target + $memory_advance}]]
   incr branch
 }
 detailed_placement
-
-# report the spread of each clock's registers, and of the port registers against the mean
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set arrivals [register_arrivals $name]
-  if {![dict size $arrivals]} {
-    continue
-  }
-  set values [dict values $arrivals]
-  puts [format "cts: %s registers from %.1f to %.1f ps, mean %.1f ps" \
-    $name [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
-}
-
-# find the registers right behind input ports and right before output ports (scan, clocks and resets aside)
-proc port_registers {bterm} {
-  set found {}
-  set nets [list [$bterm getNet]]
-  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {$output != [$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        lappend found [$inst getName]
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        foreach other [$inst getITerms] {
-          if {[$other isOutputSignal] != $output && [$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
-            lappend nets [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-set port_registers {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(clk_|rst_|scan_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach name [port_registers $bterm] {
-    dict set port_registers $name 1
-  }
-}
-
-# report how far the port registers lie from their clock's mean arrival
-set port_spread 0.0
-foreach clock [all_clocks] {
-  set arrivals [register_arrivals [get_name $clock]]
-  if {![dict size $arrivals]} {
-    continue
-  }
-  set clock_mean [mean [dict values $arrivals]]
-  dict for {pin arrival} $arrivals {
-    set inst [join [lrange [split $pin /] 0 end-1] /]
-    if {[dict exists $port_registers [string map {\\ {}} $inst]]} {
-      set port_spread [expr {max($port_spread, abs($arrival - $clock_mean))}]
-    }
-  }
-}
-puts [format "cts: port registers within %.1f ps of their clock's mean at the slow corner (aim 45 ps)" $port_spread]
 
 # time against the tree from here on, then repair setup at the slow corner and hold at the fast one
 # Read the constraints again once wires are estimated: the port budgets count from the registers' mean arrival.
@@ -198,6 +148,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 3
 report_checks -path_delay min -corner fast -group_path_count 3
 report_clock_skew
+report_clock_targets cts
 puts [format "cts: WNS %.1f ps, TNS %.1f ps at the slow corner, hold WNS %.1f ps at the fast corner" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [hold_slack]]
 

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/metrics.tcl
+source [file dirname [info script]]/clocks.tcl
 
 read_db $::env(RESULTS)/6_route.odb
 set_wire_estimates
@@ -44,6 +45,7 @@ if {$setup_before < 0 || $hold_before < 0} {
 write_stage 7_eco
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_clock_targets eco
 puts [format "eco: after, WNS %.1f ps, TNS %.1f ps at the slow corner, hold WNS %.1f ps at the fast corner, %d violations" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [hold_slack] $violations]
 check_constraints

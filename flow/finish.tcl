@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/metrics.tcl
+source [file dirname [info script]]/clocks.tcl
 
 read_db $::env(RESULTS)/7_eco.odb
 set_wire_estimates
@@ -16,6 +17,17 @@ check_supplies
 
 write_stage 8_final
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(RESULTS)/8_final.v
+
+# Take the keep-out's routing obstructions out before the abstract, which would otherwise show the
+# corner blocked on M1-M5 to the chip. The database and DEF above keep them.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 write_abstract_lef $::env(RESULTS)/8_final.lef
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -25,6 +37,7 @@ read_constraints
 write_sdc $::env(RESULTS)/8_final.sdc
 report_checks -path_delay max -corner slow -group_path_count 3
 report_checks -path_delay min -corner fast -group_path_count 3
+report_clock_targets finish
 puts [format "finish: WNS %.1f ps, TNS %.1f ps at the slow corner, hold WNS %.1f ps at the fast corner" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [hold_slack]]
 check_constraints

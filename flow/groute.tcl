@@ -13,7 +13,7 @@ read_constraints
 
 # Keep a quarter of each layer's tracks free for the detailed router's pin access and the grid's vias.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $::env(RESULTS)/congestion.rpt
+global_route -verbose -congestion_report_file $::env(RESULTS)/congestion.rpt
 
 # repair on the global routes: setup at the slow corner, hold at the fast one
 estimate_parasitics -global_routing
@@ -23,16 +23,18 @@ repair_timing -hold
 scan_enable held
 
 # Give the memories' inputs 20 ps of hold in hand: extraction after routing reads them up to 15 ps worse.
+# Pad them with a delay cell, which the cell limits bar elsewhere, placed beside the pin in the channel.
 set memory_inputs {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend memory_inputs {*}[get_pins -filter "direction == input" "[$inst getName]/*"]
   }
 }
-pad_hold groute_hold 20.0 $memory_inputs
+pad_hold memory_hold 20.0 $memory_inputs HB2xp67_ASAP7_75t_L
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/congestion_incremental.rpt
+report_wire_length -summary -global_route
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 3
@@ -45,6 +47,7 @@ check_macros 30.0
 check_legal
 check_slvt 28
 check_supplies
+# global_route stops with an error where overflow is left, so none is left here
 record_metrics groute 0
 write_stage 5_groute
 write_guides $::env(RESULTS)/5_groute.guide

@@ -9,6 +9,10 @@ set_wire_estimates
 set_layers
 set_cell_limits
 
+# Put a buffer on every port but the clocks, because repair leaves some ports (the resets, a scan
+# output that shares its flop's output with logic) wired straight to logic.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # legalize, then repair slew, load and fanout
 detailed_placement
 estimate_parasitics -placement

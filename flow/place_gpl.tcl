@@ -10,6 +10,35 @@ set_layers
 set_cell_limits
 
 global_placement -timing_driven -density 0.60
+
+# Move cells off the keep-out to its west edge. The placer's timing repair adds buffers that may land
+# there, since a blockage only lowers the density that the placer sees.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set keepout ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set keepout $box
+  }
+}
+if {$keepout eq ""} {
+  error "place_gpl: no placement blockage in the north-east corner"
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] > [$keepout xMin] && [$box yMax] > [$keepout yMin]} {
+    $inst setLocation [expr {[$keepout xMin] - [$box dx] - $dbu}] [$box yMin]
+    incr moved
+  }
+}
+puts "place_gpl: moved $moved cells off the keep-out"
+
 source [file dirname [info script]]/scan_stitch.tcl
 
 estimate_parasitics -placement

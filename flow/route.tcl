@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/metrics.tcl
+source [file dirname [info script]]/clocks.tcl
 
 read_db $::env(RESULTS)/5_groute.odb
 set_wire_estimates
@@ -20,6 +21,7 @@ if {[file exists $::env(RESULTS)/6_route_drc.rpt]} {
   close $report
 }
 puts "route: $violations violations left by the router"
+report_wire_length -summary -detailed_route
 write_stage 6_route
 
 # time on extracted wires (after writing, since extraction drops the router's patches)
@@ -28,6 +30,7 @@ set ::clock_tree_built 1
 read_constraints
 report_checks -path_delay max -corner slow -group_path_count 3
 report_checks -path_delay min -corner fast -group_path_count 3
+report_clock_targets route
 puts [format "route: WNS %.1f ps, TNS %.1f ps at the slow corner, hold WNS %.1f ps at the fast corner" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [hold_slack]]
 

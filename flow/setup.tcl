@@ -9,13 +9,16 @@ proc read_technology {} {
   }
 }
 
-# read the slow and fast corners, memories last
-define_corners slow fast
-foreach lib $::env(LIBS_SLOW) {
-  read_liberty -corner slow $lib
+# read the slow and fast corners (or those in CORNERS), memories last
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
-foreach lib $::env(LIBS_FAST) {
-  read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # read the constraints of the functional mode, failing on any object that matches nothing
@@ -113,10 +116,10 @@ proc clock_port {net} {
   return ""
 }
 
-# Pad hold at the fast corner: one buffer in front of each end under the margin per round, where the slow
+# Pad hold at the fast corner: one cell in front of each end under the margin per round, where the slow
 # corner leaves room for it. Ends are all (empty list) or the pins given. The new nets stay unannotated
 # until the caller estimates or extracts again.
-proc pad_hold {name margin {ends {}}} {
+proc pad_hold {name margin {ends {}} {cell BUFx2_ASAP7_75t_L}} {
   scan_enable free
   for {set round 0} {$round < 4} {incr round} {
     set padded 0
@@ -129,7 +132,7 @@ proc pad_hold {name margin {ends {}}} {
       if {[get_property $pin slack_max] < 40.0} {
         continue
       }
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -buffer_name ${name}_${round} -net_name ${name}_${round}
       incr padded
     }

@@ -1,10 +1,14 @@
 include = "signoff/ofdm_acq.limits.toml"
 design = "design.json"
 
+# Layout folder of the flow; -D results=FOLDER judges another build of it
+[vars]
+results = "build/ofdm_acq"
+
 [files]
-synth = "build/ofdm_acq/1_synth.v"
-def = "build/ofdm_acq/8_final.def"
-gds = "build/ofdm_acq/8_final.gds"
+synth = "$results/1_synth.v"
+def = "$results/8_final.def"
+gds = "$results/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,7 +20,7 @@ sdc = ["constraints/ofdm_acq_shift.sdc"]
 
 # The flow writes the kit's technology LEF without the layers above M7
 [platform]
-lef = ["build/ofdm_acq/tech/asap7_tech_m1_m7.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+lef = ["$results/tech/asap7_tech_m1_m7.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 
 [[inserted]]
 hold = { scan_en = 0 }
