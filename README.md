@@ -38,7 +38,7 @@ function checks in a clean clone of commit 6497116.
 | About 50,000 placed cells, nine fakeram7_2048x39 | 52,012 after detailed placement, 55,166 routed; macro area 30,482.8 um2 | LANES = 8, the nearest setting |
 | Bench, coverage, mutants | 12 of 12 runs pass; coverage 98.2% lines, 97.5% branches; mutants 26 of 30 and 15 of 20 | met |
 | DRC and LVS | 0 DRC markers (run 8); LVS passes (run 7) | met |
-| Gate-level simulation, whole sign-off in one run | not finished at the time of this commit | open (`signoff/pending`) |
+| Gate-level simulation, whole sign-off in one run | in the whole sign-off run started on the latest layout, all 96 gate-level runs passed (12 runs x 4 starts x synthesized and final netlists); the run had not finished its other checks when this README was written | open (`signoff/pending`) |
 
 What is open: no single sign-off run has yet passed every check at once, so the block is not signed off; the RTL is not
 frozen; and the hand-off Liberty views are written per corner but have not been checked by a top-level run.
