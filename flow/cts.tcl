@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer BUFx4_ASAP7_75t_L
 # Aim the memories 108 ps ahead of the registers on estimated wires, because extraction after routing
-# reads the lead 8 to 9 ps smaller, and the target is 100 ps at the slow corner.
+# reads the advance 8 to 9 ps smaller, and the target is 100 ps at the slow corner.
 set memory_advance 108.0
 
 # Take the memories' clock pins off their nets, so that the tree balances the registers alone.

@@ -3,7 +3,7 @@ Memory clock branch
 
 The nine SRAMs take their clock from a branch of their own, which the clock tree step builds after
 the register trees. The memories' clock pins must lead the mean clock arrival at the registers by
-about 100 ps at the slow corner. The lead gives the SRAM read path (218 ps clock to output, derated
+about 100 ps at the slow corner. The advance gives the SRAM read path (218 ps clock to output, derated
 by 10%) room in the next cycle, and it keeps the memories' 50 ps input hold at the fast corner
 positive without many delay cells.
 
@@ -16,7 +16,7 @@ In run 1 the branch missed the target. Two things were wrong with it:
   the gate's output, after most of the tree, and could only lead by 46 ps.
 - The other eight were tuned on estimated wires by adding whole delay buffers until they came
   within 10 ps of the target. One BUFx4 step is 22 to 28 ps, and extraction after routing reads
-  the lead 8 to 9 ps smaller than the estimate. With one delay buffer the lead came out at 80 ps
+  the advance 8 to 9 ps smaller than the estimate. With one delay buffer the advance came out at 80 ps
   (run 1), without it at 113 ps (run 2).
 
 Lines from the route stage of run 2 (extracted)::
@@ -37,7 +37,7 @@ Fix
   lead of each memory, the port registers' distance from the mean, and the hold slack of all 440
   memory inputs at the fast corner (``build/pd/clock_targets_STAGE.rpt``).
 - The memory inputs are padded to 20 ps of hold at global route with HB2xp67 delay cells, which
-  are placed beside the pins in the channels between the SRAMs. With the lead at 100 ps none was
+  are placed beside the pins in the channels between the SRAMs. With the advance at 100 ps none was
   needed in runs 5 to 7.
 
 Results

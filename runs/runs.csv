@@ -1,12 +1,12 @@
 run,folder,change,stage_reached,wns_ss_ps,tns_ss_ps,hold_ff_ps,overflow,drc,cell_area_um2,cells,slvt_pct,result
-1,build/pd,"first full flow at LANES=8 with 16 chains",finish,27.6,0.0,6.4,0,0,8973.0,55081,5.6,"memory lead 46 (SRAM C) and 80 ps extracted"
-2,build/pd,"keep-out guard after global placement, clock target report, closest-step memory branch",eco,17.4,0.0,6.8,0,0,8977.4,55069,4.3,"memory lead 47 to 113.5 ps"
+1,build/pd,"first full flow at LANES=8 with 16 chains",finish,27.6,0.0,6.4,0,0,8973.0,55081,5.6,"memory advance 46 (SRAM C) and 80 ps extracted"
+2,build/pd,"keep-out guard after global placement, clock target report, closest-step memory branch",eco,17.4,0.0,6.8,0,0,8977.4,55069,4.3,"memory advance 47 to 113.5 ps"
 3,build/pd,"RTL without unread registers, head and delay-buffer sizing, HB2xp67 memory hold pads",eco,20.6,0.0,1.1,0,0,8983.0,55218,4.9,"ECO padded 1 hold end (-3.9 to 1.1 ps)"
 4,build/pd,"memory target 108 ps on estimated wires",finish,20.6,0.0,1.1,0,0,8983.0,55218,4.9,"clock tree unchanged from run 3"
 ir-1,build/so_ir,"sign-off grid, power, ir on run 4",signoff,,,,,,,,,"IR FAIL: VDD 2.88%, VSS 2.86%, 82.2 mW"
-5,build/pd,"SRAM C on the free clock (RTL), views target, abstract without keep-out blockages",finish,32.2,0.0,1.1,0,0,8890.3,54398,5.0,"memory lead 96.7 to 102.2 ps"
+5,build/pd,"SRAM C on the free clock (RTL), views target, abstract without keep-out blockages",finish,32.2,0.0,1.1,0,0,8890.3,54398,5.0,"memory advance 96.7 to 102.2 ps"
 ir-2,build/so_ir2,"sign-off grid, power, ir on run 5",signoff,,,,,,,,,"IR FAIL: VDD 3.50%, VSS 3.34%, 82.1 mW"
 6,build/pd_m5,"M5 straps at 5.4 um pitch",finish,34.3,0.0,4.6,0,0,8891.6,54398,5.0,"routing cost measured, no sign-off"
-7,build/pd,"M5 straps at 5.4 um, M7 straps 1.088 um wide",finish,32.0,0.0,3.1,0,0,8890.4,54398,5.0,"memory lead 95.8 to 101.2 ps"
+7,build/pd,"M5 straps at 5.4 um, M7 straps 1.088 um wide",finish,32.0,0.0,3.1,0,0,8890.4,54398,5.0,"memory advance 95.8 to 101.2 ps"
 so-1,build/so_pd,"sign-off layout, timing, decks and logic groups on run 7",signoff,38.8,,1.3,,13,8890.4,,,"FAIL drc M7.W.2 (13 markers), electrical port_buffers (4 ports); IR pass 2.31% and 2.34%"
-8,build/pd,"buffers on every port, M6 straps at 5.4 um, M7 straps 0.64 um",finish,44.5,0.0,4.6,0,0,8959.4,55098,5.1,"memory lead 104.5 to 110.1 ps"
+8,build/pd,"buffers on every port, M6 straps at 5.4 um, M7 straps 0.64 um",finish,44.5,0.0,4.6,0,0,8959.4,55098,5.1,"memory advance 104.5 to 110.1 ps"
