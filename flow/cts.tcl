@@ -141,6 +141,7 @@ repair_timing -setup
 scan_enable free
 repair_timing -hold
 scan_enable held
+repair_design_free
 detailed_placement
 optimize_mirroring
 

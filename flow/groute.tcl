@@ -21,6 +21,7 @@ repair_timing -setup
 scan_enable free
 repair_timing -hold
 scan_enable held
+repair_design_free
 
 # Give the memories' inputs 20 ps of hold in hand: extraction after routing reads them up to 15 ps worse.
 # Pad them with a delay cell, which the cell limits bar elsewhere, placed beside the pin in the channel.

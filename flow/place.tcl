@@ -16,14 +16,15 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # legalize, then repair slew, load and fanout
 detailed_placement
 estimate_parasitics -placement
-scan_enable free
-repair_design
-scan_enable held
+repair_design_free
 
 # repair setup at the slow corner, then place the new cells
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# repair slew again, since setup repair rebuffers nets that timing does not see
+repair_design_free
 detailed_placement
 optimize_mirroring
 

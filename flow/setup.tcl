@@ -41,6 +41,16 @@ proc hold_slack {} {
   return $slack
 }
 
+# Repair slew, load and fanout with scan_en and scan_mode free. Repair passes over a net that case
+# analysis holds constant, and scan_mode's net reaches the bypass of every reset synchronizer.
+proc repair_design_free {} {
+  scan_enable free
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 0 [get_ports scan_mode]
+  scan_enable held
+}
+
 proc read_constraints {} {
   with_output_to_variable messages { read_sdc $::env(SDC_FUNC) }
   puts -nonewline $messages

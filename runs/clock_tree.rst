@@ -34,26 +34,26 @@ Fix
   step.
 - The target on estimated wires is 108 ps, which extraction reads as about 100.
 - ``flow/clocks.tcl`` reports, after the tree, after routing, after the ECO and at the finish, the
-  lead of each memory, the port registers' distance from the mean, and the hold slack of all 440
+  advance of each memory, the port registers' distance from the mean, and the hold slack of all 440
   memory inputs at the fast corner (``build/pd/clock_targets_STAGE.rpt``).
 - The memory inputs are padded to 20 ps of hold at global route with HB2xp67 delay cells, which
   are placed beside the pins in the channels between the SRAMs. With the advance at 100 ps none was
-  needed in runs 5 to 7.
+  needed in runs 5 to 11.
 
 Results
 -------
 
 Extracted figures after the ECO stage, slow corner for the clock and fast corner for hold.
 
-=====================================  ============  ==========  =============
-Figure                                 Run 1         Run 3       Run 7
-=====================================  ============  ==========  =============
-Memory lead, SRAM C (ps)               46.2          70.5        100.7
-Memory lead, other eight (ps)          79.2 to 79.9  up to 88.3  95.8 to 101.2
-Port registers from the mean (ps)      23.7          18.5        20.7
-Worst memory input hold (ps)           9.6           14.8        15.8
-Delay cells on memory inputs           25 BUFx2      7 HB2xp67   0
-=====================================  ============  ==========  =============
+=====================================  ============  ==========  =============  =============
+Figure                                 Run 1         Run 3       Run 7          Run 11
+=====================================  ============  ==========  =============  =============
+Memory advance, SRAM C (ps)            46.2          70.5        100.7          103.4
+Memory advance, other eight (ps)       79.2 to 79.9  up to 88.3  95.8 to 101.2  97.5 to 103.2
+Port registers from the mean (ps)      23.7          18.5        20.7           14.8
+Worst memory input hold (ps)           9.6           14.8        15.8           21.5
+Delay cells on memory inputs           25 BUFx2      7 HB2xp67   0              0
+=====================================  ============  ==========  =============  =============
 
 The run 1 figures come from a separate extraction of its ECO database, since the report did not exist
 yet. The clock pin slew and the port skew are judged by the sign-off's ``clocks`` check.

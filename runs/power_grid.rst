@@ -82,4 +82,19 @@ global routing is M3 at 11%, and M6 and M7 stay under 7%.
 Result
 ------
 
-@RESULT@
+The sign-off's ``ir`` check on the final grid (M5 and M6 straps at 5.4 um, M7 at 0.64 um):
+
+=====  ======  ===========================================  ===========================================
+Run    Power   VDD drop                                     VSS drop
+=====  ======  ===========================================  ===========================================
+4      82.2    2.88% (20.1 mV), fail                        2.86% (20.0 mV), fail
+5      82.1    3.50% (24.5 mV), fail                        3.34% (23.4 mV), fail
+7      81.8    2.31%, pass (M7 too wide for the deck)       2.34%, pass
+8      82.0    1.65% (11.5 mV)                              1.51% (10.5 mV)
+9      82.1    1.43% (10.0 mV)                              1.82% (12.8 mV)
+11     82.1    1.46% (10.2 mV)                              1.68% (11.7 mV)
+=====  ======  ===========================================  ===========================================
+
+Power is in mW. Runs 4 and 5 have the first grid, run 7 the grid with the wide M7 straps. The worst
+points of runs 8 to 11 still lie in the channels between the SRAMs (x = 100 to 111 um, y = 155 to
+163 um in runs 9 and 11). Current density is not judged by the sign-off, and the kit gives no limit for it.

@@ -10,3 +10,10 @@ ir-2,build/so_ir2,"sign-off grid, power, ir on run 5",signoff,,,,,,,,,"IR FAIL: 
 7,build/pd,"M5 straps at 5.4 um, M7 straps 1.088 um wide",finish,32.0,0.0,3.1,0,0,8890.4,54398,5.0,"memory advance 95.8 to 101.2 ps"
 so-1,build/so_pd,"sign-off layout, timing, decks and logic groups on run 7",signoff,38.8,,1.3,,13,8890.4,,,"FAIL drc M7.W.2 (13 markers), electrical port_buffers (4 ports); IR pass 2.31% and 2.34%"
 8,build/pd,"buffers on every port, M6 straps at 5.4 um, M7 straps 0.64 um",finish,44.5,0.0,4.6,0,0,8959.4,55098,5.1,"memory advance 104.5 to 110.1 ps"
+so-2,build/so_pd2,"sign-off drc, ir, electrical, slack, clocks, routing on run 8",signoff,49.1,,5.8,,0,8959.4,,,"PASS 6 of 6; IR 1.65% and 1.51%"
+9,build/pd,"clock inverters barred from layout repair",finish,44.1,0.0,3.4,0,0,8944.2,55166,5.4,"floorplan check 53 of 53 on the final DEF"
+so-3,build/so_final,"whole sign-off of run 9 with --record",signoff,51.7,,3.1,,0,8944.2,,,"FAIL electrical slew (10 pins on the scan_mode net); gatesim, goals, record failed on stale pending rows only; IR 1.43% and 1.82%"
+10,build/pd,"scan_mode freed for slew repair",finish,44.6,0.0,3.3,0,0,8946.7,55209,5.4,"memory advance 97.7 to 103.7 ps"
+so-4,build/so_pd3,"sign-off of run 10, stopped once electrical had failed again",signoff,,,,,,8946.7,,,"FAIL electrical slew (10 pins, 498 ps); run stopped"
+11,build/pd,"slew repair with the test controls free after every timing repair",finish,44.5,0.0,3.5,0,0,8946.7,55208,5.5,"best layout; memory advance 97.5 to 103.4 ps"
+so-5,build/so_pd4,"sign-off of 12 layout, timing, logic and deck checks on run 11 with --record",signoff,50.0,,3.1,,0,8946.7,,,"PASS 12 of 12; IR 1.46% and 1.68%"
