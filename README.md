@@ -38,9 +38,9 @@ function checks in a clean clone of commit 6497116.
 | About 50,000 placed cells, nine fakeram7_2048x39 | 52,012 after detailed placement, 55,166 routed; macro area 30,482.8 um2 | LANES = 8, the nearest setting |
 | Bench, coverage, mutants | 12 of 12 runs pass; coverage 98.2% lines, 97.5% branches; mutants 26 of 30 and 15 of 20 | met |
 | DRC and LVS | 0 DRC markers (run 8); LVS passes (run 7) | met |
-| Gate-level simulation, whole sign-off in one run | in the whole sign-off run started on the latest layout, all 96 gate-level runs passed (12 runs x 4 starts x synthesized and final netlists); the run had not finished its other checks when this README was written | open (`signoff/pending`) |
+| Gate-level simulation, whole sign-off in one run | whole run on run 9: 25 passed, 4 failed; gatesim (96 of 96 runs), goals and record failed only on stale open rows, electrical on the scan_mode net's slew (536 ps). Run 11 fixes the slew, and the sign-off's 12 layout, timing, logic and deck checks pass on it (setup +50.0 ps, hold +3.1 ps, IR 1.46% and 1.68%) | open: no whole run on run 11 yet |
 
-What is open: no single sign-off run has yet passed every check at once, so the block is not signed off; the RTL is not
+What is open: no single sign-off run has yet passed every check at once (`runs/signoff.rst`), so the block is not signed off; the RTL is not
 frozen; and the hand-off Liberty views are written per corner but have not been checked by a top-level run.
 `signoff/pending` lists each open item with its figure.
 
