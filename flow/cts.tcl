@@ -139,7 +139,7 @@ estimate_parasitics -placement
 read_constraints
 repair_timing -setup
 scan_enable free
-repair_timing -hold
+repair_timing -hold -hold_margin $::hold_margin
 scan_enable held
 repair_design_free
 detailed_placement

@@ -18,11 +18,11 @@ puts [format "eco: before, WNS %.1f ps at the slow corner, hold WNS %.1f ps at t
 
 # repair what routing left, then route the changed nets again
 set violations 0
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before < $::hold_margin_eco} {
   # Pad hold first, on the extracted wires: repair_timing times on its own estimates, which after routing
   # read the clock skew between gated and free branches up to 35 ps smaller than extraction does.
   global_route -start_incremental
-  pad_hold eco_hold 0.0
+  pad_hold eco_hold $::hold_margin_eco
   if {$setup_before < 0} {
     repair_timing -setup
   }

@@ -19,7 +19,7 @@ global_route -verbose -congestion_report_file $::env(RESULTS)/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 scan_enable free
-repair_timing -hold
+repair_timing -hold -hold_margin $::hold_margin
 scan_enable held
 repair_design_free
 

@@ -126,6 +126,12 @@ proc clock_port {net} {
   return ""
 }
 
+# Hold kept in hand at the fast corner, in ps. A block's hold reads a few ps worse inside a chip's flat
+# timing than alone, so repair aims above zero: HOLD_MARGIN for repair_timing before routing, and
+# HOLD_MARGIN_ECO for the pads of the routed database.
+set ::hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 15.0}]
+set ::hold_margin_eco [expr {[info exists ::env(HOLD_MARGIN_ECO)] ? $::env(HOLD_MARGIN_ECO) : 10.0}]
+
 # Pad hold at the fast corner: one cell in front of each end under the margin per round, where the slow
 # corner leaves room for it. Ends are all (empty list) or the pins given. The new nets stay unannotated
 # until the caller estimates or extracts again.
