@@ -37,7 +37,12 @@ set inset 2.0
 set row_height 0.270
 set site_width 0.054
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(5 * $inset + sqrt(25 * $inset ** 2 - 6 * (4 * $inset ** 2 - $core_target))) / 3}]
+set die_height_rule [expr {(5 * $inset + sqrt(25 * $inset ** 2 - 6 * (4 * $inset ** 2 - $core_target))) / 3}]
+# The outline is fixed at RTL freeze: the rule above gave 342.39 x 228.26 um on the frozen netlist. The rule's
+# height on the current netlist is printed beside it, so that a later change of the cell area shows.
+set die_height 228.26
+puts [format "floorplan: the rule gives a die height of %.3f um on this netlist, the frozen outline %.3f um" \
+  $die_height_rule $die_height]
 
 # The core starts on the first row and site at or beyond the inset, and ends on the top of its last row,
 # 2 um under the die's top edge. 1.5 times such a height still lies on the 1 nm grid.
