@@ -198,12 +198,14 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
 signoff: finish
-	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks-final
-	@if [ -f scripts/checks.mk ]; then \
-	  $(MAKE) --no-print-directory -f scripts/checks.mk scan-sim four-state \
-	    SCAN_SIM_NETLIST=$(RESULTS)/8_final.v SCAN_SIM_CHAINS=$(RESULTS)/scan_chains.tsv; \
-	fi
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  || { echo "== signoff: the sign-off run failed"; failed=1; }; \
+	$(MAKE) --no-print-directory checks-final || { echo "== signoff: a check of the routed block failed"; failed=1; }; \
+	$(MAKE) --no-print-directory -f scripts/checks.mk scan-sim four-state \
+	  SCAN_SIM_NETLIST=$(RESULTS)/8_final.v SCAN_SIM_CHAINS=$(RESULTS)/scan_chains.tsv \
+	  || { echo "== signoff: the scan shift or four-state run failed"; failed=1; }; \
+	test $$failed -eq 0
 
 # CI: synthesis through global placement, then equivalence of that netlist with the RTL
 ci-flow: place_gpl equiv

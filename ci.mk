@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG := signoff/ofdm_acq.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := ci-signoff ci-flow ci-early ci-floorplan
-PLACED_DEF := build/ofdm_acq/3_1_gpl.def
+RESULTS ?= build/ofdm_acq
+PLACED_DEF := $(RESULTS)/3_1_gpl.def
 
 .PHONY: ci ci-signoff ci-early ci-floorplan checks-final
 
@@ -34,7 +35,7 @@ ci-floorplan:
 # The routed layout against the targets that the sign-off does not measure
 checks-final:
 	@failed=0; \
-	python3 scripts/check_floorplan.py --def build/ofdm_acq/8_final.def || failed=1; \
-	python3 scripts/check_gds_layers.py build/ofdm_acq/8_final.gds || failed=1; \
-	python3 scripts/check_slvt.py build/ofdm_acq/8_final.def || failed=1; \
+	python3 scripts/check_floorplan.py --def $(RESULTS)/8_final.def || failed=1; \
+	python3 scripts/check_gds_layers.py $(RESULTS)/8_final.gds || failed=1; \
+	python3 scripts/check_slvt.py $(RESULTS)/8_final.def || failed=1; \
 	test $$failed -eq 0
