@@ -20,11 +20,13 @@ Views
    * - Netlist
      - ``build/ofdm_acq/8_final.v``
    * - Parasitics
-     - ``build/ofdm_acq/8_final.spef``
+     - ``build/ofdm_acq/8_final.spef``, and ``8_final_slow.spef`` and ``8_final_fast.spef`` beside it (the kit has one RC
+       model, so the three differ only in their header)
    * - Constraints
      - ``constraints/ofdm_acq_func.sdc`` and ``constraints/ofdm_acq_shift.sdc``
    * - Timing model
-     - one Liberty view per corner, written in its own session (see the README for the views built so far)
+     - ``build/ofdm_acq/8_final_slow.lib`` and ``8_final_fast.lib``, each written in a session that loads its own
+       corner's libraries only, from the functional constraints without ``set_driving_cell`` (``make views``)
 
 Every figure that rests on the SRAMs' timing is an estimate, because fakeram7_2048x39 has a typical view only. The
 constraints derate those instances by 10%.
