@@ -30,6 +30,38 @@ foreach obstruction [$block getObstructions] {
 }
 write_abstract_lef $::env(RESULTS)/8_final.lef
 
+# The abstract also copies the cells' threshold-voltage implants as obstructions; a chip routes only on
+# metal, so keep the obstructions of the routing layers alone.
+proc keep_routing_obstructions {path} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obs 0
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set skip [expr {![regexp {^M[1-7]$} $layer]}]
+    }
+    if {$skip} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  puts "finish: $dropped lines of implant obstructions left out of the abstract"
+}
+keep_routing_obstructions $::env(RESULTS)/8_final.lef
+
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS)/8_final.spef
 set ::clock_tree_built 1

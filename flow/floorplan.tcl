@@ -41,7 +41,7 @@ set die_height_rule [expr {(5 * $inset + sqrt(25 * $inset ** 2 - 6 * (4 * $inset
 # The outline is fixed at RTL freeze: the rule above gave 342.39 x 228.26 um on the frozen netlist. The rule's
 # height on the current netlist is printed beside it, so that a later change of the cell area shows.
 set die_height 228.26
-puts [format "floorplan: the rule gives a die height of %.3f um on this netlist, the frozen outline %.3f um" \
+puts [format "floorplan: the rule gives a die height of %.3f um on this netlist before rounding to whole rows, the frozen outline %.3f um" \
   $die_height_rule $die_height]
 
 # The core starts on the first row and site at or beyond the inset, and ends on the top of its last row,
