@@ -23,6 +23,7 @@ if {$setup_before < 0 || $hold_before < $::hold_margin_eco} {
   # read the clock skew between gated and free branches up to 35 ps smaller than extraction does.
   global_route -start_incremental
   pad_hold eco_hold $::hold_margin_eco
+  pad_hold eco_hold_func $::hold_margin_eco {} BUFx2_ASAP7_75t_L held
   if {$setup_before < 0} {
     repair_timing -setup
   }

@@ -33,12 +33,14 @@ proc scan_enable {state} {
   }
 }
 
-# worst hold slack at the fast corner, shift paths included
+# Worst hold slack at the fast corner, shift paths included. Timing with scan_en held by case analysis
+# reads the full adders' CI to SN arcs up to 20 ps faster than with it free, so take the worse of both.
 proc hold_slack {} {
+  set held [worst_slack -min -corner fast]
   scan_enable free
-  set slack [worst_slack -min -corner fast]
+  set free [worst_slack -min -corner fast]
   scan_enable held
-  return $slack
+  return [expr {min($held, $free)}]
 }
 
 # Repair slew, load and fanout with scan_en and scan_mode free. Repair passes over a net that case
@@ -133,10 +135,10 @@ set ::hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) 
 set ::hold_margin_eco [expr {[info exists ::env(HOLD_MARGIN_ECO)] ? $::env(HOLD_MARGIN_ECO) : 10.0}]
 
 # Pad hold at the fast corner: one cell in front of each end under the margin per round, where the slow
-# corner leaves room for it. Ends are all (empty list) or the pins given. The new nets stay unannotated
-# until the caller estimates or extracts again.
-proc pad_hold {name margin {ends {}} {cell BUFx2_ASAP7_75t_L}} {
-  scan_enable free
+# corner leaves room for it. Ends are all (empty list) or the pins given, timed with scan_en free or
+# held. The new nets stay unannotated until the caller estimates or extracts again.
+proc pad_hold {name margin {ends {}} {cell BUFx2_ASAP7_75t_L} {scan free}} {
+  scan_enable $scan
   for {set round 0} {$round < 4} {incr round} {
     set padded 0
     set options [list -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
