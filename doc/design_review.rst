@@ -145,8 +145,11 @@ Second review
      - After detection h0 is held. Consecutive missed preambles are counted, frames with a bad preamble symbol are not
        counted, and ``LOSS_COUNT`` misses return to timing search with ``LOSS_OF_LOCK`` set.
      - ``false_hit``: after detection a frame without its preamble is a miss, and with ``LOSS_COUNT`` = 1 the block
-       returns to timing search with ``LOSS_OF_LOCK`` set. A lost preamble symbol that is bad, and so not counted, is not in
-       a run yet.
+       returns to timing search with ``LOSS_OF_LOCK`` set. ``bad_preamble``: with ``LOSS_COUNT`` = 2, a miss, then a frame
+       whose row 4 symbol is lost to an overrun, then a second miss, and the lock is lost only at the second miss.
+       ``bad_preamble_hit``: the same with the preamble sent in the middle frame and its row 1 symbol lost, which gives no
+       report and keeps the miss count. Both run in the sign-off's extra bench. A frame with its preamble present and a
+       later row lost is in no run.
 
 Changes after the plan
 ----------------------

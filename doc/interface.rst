@@ -260,9 +260,10 @@ sequencer returns to timing search.
 
 After the first detection the block is locked. h0 stays where it is. Symbols f ``PLC_FRAME`` + t after the row 1 symbol, with
 t = 0 to 7, carry rows 1 to 8, and each frame's preamble is scored at those symbols. A frame whose best sum reaches
-``SUM_THRESH`` gives a ``plc_valid`` report and clears the miss count. A frame that falls short is a miss, unless one of its
-preamble symbols was bad, in which case it is not counted either way. ``LOSS_COUNT`` consecutive misses set the sticky status
-bit ``LOSS_OF_LOCK`` and return the sequencer to timing search.
+``SUM_THRESH`` gives a ``plc_valid`` report and clears the miss count. A frame that falls short is a miss. A frame in which
+any of the eight preamble symbols was bad is not counted either way: it gives no report, whatever its sum, and leaves the
+miss count as it was. ``LOSS_COUNT`` consecutive misses set the sticky status bit ``LOSS_OF_LOCK`` and return the
+sequencer to timing search.
 
 Pilot tracking and corrections
 ------------------------------

@@ -82,3 +82,10 @@ sources.VSS = [
   ["M7", 40.0, 180.0], ["M7", 80.0, 180.0], ["M7", 120.0, 180.0], ["M7", 160.0, 180.0], ["M7", 200.0, 180.0], ["M7", 240.0, 180.0], ["M7", 280.0, 180.0], ["M7", 320.0, 180.0],
   ["M7", 40.0, 220.0], ["M7", 80.0, 220.0], ["M7", 120.0, 220.0], ["M7", 160.0, 220.0], ["M7", 200.0, 220.0], ["M7", 240.0, 220.0], ["M7", 280.0, 220.0], ["M7", 320.0, 220.0],
 ]
+
+# The two runs of design review row S6 (a frame with a bad preamble symbol is not counted), which the
+# main bench's twelve runs and 40 s leave no room for
+[[extra_bench]]
+top = "ofdm_acq_tb"
+files = ["tb/ofdm_acq_tb.sv"]
+plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit"]
