@@ -257,10 +257,11 @@ they are short.
 Floorplan
 ---------
 
-The outline follows from the first synthesis. The core area is set so that standard-cell area plus the 30,483 um2 of the nine
-macros fills 50% of it, the die is a 3:2 rectangle, and the core is inset by 2 um on every side. With about 8,000 um2 of
-cells this gives a die of about 344 x 230 um. The outline is fixed at RTL freeze, and the floorplan script prints the
-figures it computes.
+The outline follows from the synthesized netlist of the frozen RTL (RTL freeze at commit 4771a8f). The core area is set so
+that standard-cell area (7,491.5 um2 after synthesis) plus the 30,482.8 um2 of the nine macros fills 50% of it, the die is a
+3:2 rectangle, and the core is inset by 2 um on every side, rounded to whole rows and sites. This gives a die of 342.39 x
+228.26 um (78,153.9 um2) and a core of 338.31 x 224.10 um (75,815.3 um2), at 50.09% starting utilization. The floorplan
+script holds this outline fixed, and prints the height that the rule gives on the current netlist beside it.
 
 The nine macros (20.33 x 166.6 um each) stand in one row along the north edge, flush with the core's top, and take 74% of the
 core height. Each pair faces its pins into a 14 um channel. A macro mirrored about X (MX) has its pins on the west, and one
