@@ -452,6 +452,44 @@ def trace_back_port(bterm):
     return driver, 0
 
 
+def read_sources(path):
+    """The chip's feed points from the sign-off configuration's [power] sources: {net: [(layer, x, y)]}."""
+    text = open(path).read()
+    sources = {}
+    for net, body in re.findall(r"^sources\.(\w+)\s*=\s*\[(.*?)^\]", text, re.M | re.S):
+        points = re.findall(r'\[\s*"(\w+)"\s*,\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]', body)
+        sources[net] = [(layer, float(x), float(y)) for layer, x, y in points]
+    return sources
+
+
+def check_feed_points(block, dbu, config):
+    print("-- feed points", flush=True)
+    sources = read_sources(config)
+    report("feed/read", bool(sources) and all(sources.values()),
+           ", ".join(f"{net} {len(points)} points" for net, points in sources.items()) or f"no [power] sources in {config}")
+    straps = {}
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia() or box.getTechLayer() is None:
+                    continue
+                straps.setdefault(box.getTechLayer().getName(), []).append((net.getName(), box))
+    for net, points in sources.items():
+        off = []
+        wrong = []
+        for layer, x, y in points:
+            px, py = round(x * dbu), round(y * dbu)
+            found = {owner for owner, box in straps.get(layer, [])
+                     if box.xMin() <= px <= box.xMax() and box.yMin() <= py <= box.yMax()}
+            if not found:
+                off.append(f"{layer} ({x:g}, {y:g})")
+            elif found != {net}:
+                wrong.append(f"{layer} ({x:g}, {y:g}) on {', '.join(sorted(found))}")
+        report(f"feed/{net}", not off and not wrong,
+               f"{len(points) - len(off) - len(wrong)} of {len(points)} points on a {net} strap"
+               + (f"; off every strap: {some(off)}" if off else "") + (f"; on another net: {some(wrong)}" if wrong else ""))
+
+
 def check_layers(block, def_text):
     print("-- routing layers", flush=True)
     tracks = sorted({grid.getTechLayer().getName() for grid in block.getTrackGrids()})
@@ -469,12 +507,13 @@ def main():
     parser.add_argument("--tech-lef", default=None, help="technology LEF of the flow (default: the Makefile's TECH_LEF)")
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts")
     parser.add_argument("--makefile", default="Makefile")
+    parser.add_argument("--power-config", default="signoff/ofdm_acq.toml", help="sign-off configuration whose [power] sources are the feed points")
     args = parser.parse_args()
 
     settings = read_settings(args.flow, args.makefile)
     tech_lef = args.tech_lef or settings["tech_lef"]
     cell_lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))) + [os.path.join(PLATFORM, "lef", f"{MACRO_MASTER}.lef")]
-    inputs = {"DEF": args.def_file, "netlist": args.netlist, "chains": args.chains, "technology LEF": tech_lef, "flow": args.flow, "Makefile": args.makefile}
+    inputs = {"DEF": args.def_file, "netlist": args.netlist, "chains": args.chains, "technology LEF": tech_lef, "flow": args.flow, "Makefile": args.makefile, "power configuration": args.power_config}
     print("-- inputs", flush=True)
     absent = [f"{label} {path}" for label, path in inputs.items() if not path or not os.path.exists(path)]
     absent += [path for path in cell_lefs if not os.path.isfile(path)]
@@ -510,6 +549,7 @@ def main():
     check_pins(block, dbu, width)
     check_macros(block, dbu)
     check_chains(block, args.chains)
+    check_feed_points(block, dbu, args.power_config)
     check_layers(block, def_text)
     return finish()
 
