@@ -1,21 +1,50 @@
 Project's own checks on the latest layout
 =========================================
 
-Run on the routed block in build/pd (flow of commit 7f64054, LANES = 8) and on the RTL of commit 2836379.
-Each block below is the end of the check's output.
+Run by ``make signoff`` on a clean checkout of commit e85d6b7, on the routed block of that checkout
+(layout of run 13, LANES = 8), after the whole sign-off run. Each block below is the end of the
+check's output.
 
 Floorplan and scan targets
 --------------------------
 
-::
+The feed point items were added after the whole run; the check ran again on the same final DEF with
+them (the items of single chains and pins, and those of inputs and settings, are left out here)::
 
-  PASS chains/12: 756 flops on clk_core, stitched from scan_in[12] to scan_out[12] in the DEF, polarities as listed
-  PASS chains/13: 757 flops on clk_core, stitched from scan_in[13] to scan_out[13] in the DEF, polarities as listed
-  PASS chains/14: 566 flops on clk_smp, stitched from scan_in[14] to scan_out[14] in the DEF, polarities as listed
-  PASS chains/15: 525 flops on clk_ring, stitched from scan_in[15] to scan_out[15] in the DEF, polarities as listed
+  -- outline
+  PASS outline/aspect: die 342.390 x 228.260 um, 1.5000:1 (3:2)
+  PASS outline/core_inset: insets 2.052 2.160 2.028 2.000 um (plan 2.0)
+  PASS outline/utilization: (7491.5 cells + 30482.8 macros) / 75815.3 um2 core = 50.09% (target 50 +- 3)
+  -- keep-out
+  PASS keepout/cells: 0 instances in the north-east 30 um square
+  PASS keepout/placement_blockage: a placement blockage covers the square
+  PASS keepout/obstructions: obstructions on M1, M2, M3, M4, M5
+  PASS keepout/wires: 0 of 62194 routed nets wired on M1-M5 in the square
+  -- pins
+  -- macros
+  PASS macros/count: 9 macros (fakeram7_2048x39), plan 9 fakeram7_2048x39
+  PASS macros/u_smp_buffer.u_bank0: R180 at (21.762, 59.408) um, FIRM, 0.252 um below the core top
+  PASS macros/u_smp_buffer.u_bank1: MX at (56.106, 59.408) um, FIRM, 0.252 um below the core top
+  PASS macros/u_smp_buffer.u_bank2: R180 at (78.138, 59.408) um, FIRM, 0.252 um below the core top
+  PASS macros/u_smp_buffer.u_bank3: MX at (112.482, 59.408) um, FIRM, 0.252 um below the core top
+  PASS macros/u_cp_corr.u_terms: R180 at (138.834, 59.408) um, FIRM, 0.252 um below the core top
+  PASS macros/u_pilot_track.u_hist0: R180 at (179.172, 59.408) um, FIRM, 0.252 um below the core top
+  PASS macros/u_pilot_track.u_hist1: MX at (213.516, 59.408) um, FIRM, 0.252 um below the core top
+  PASS macros/u_plc_search.u_score0: R180 at (239.868, 59.408) um, FIRM, 0.252 um below the core top
+  PASS macros/u_plc_search.u_score1: MX at (274.212, 59.408) um, FIRM, 0.252 um below the core top
+  PASS macros/order: west to east as planned
+  -- scan chains
+  PASS chains/count: 16 chains numbered 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11 and 4 more (plan 0 to 15)
+  PASS chains/complete: 11682 of 11682 scan flops in chains
+  PASS chains/unscanned: 14 flops with an asynchronous reset stay out of the chains
+  -- feed points
+  PASS feed/read: VDD 54 points, VSS 48 points
+  PASS feed/VDD: 54 of 54 points on a VDD strap
+  PASS feed/VSS: 48 of 48 points on a VSS strap
+  -- routing layers
   PASS layers/tracks: tracks on M1, M2, M3, M4, M5, M6, M7
   PASS layers/def: the DEF names no layer above M7
-  53 passed, 0 failed
+  56 passed, 0 failed
 
 GDS layers
 ----------
@@ -34,7 +63,7 @@ SLVT share
 
 ::
 
-  PASS slvt: 3003 of 55166 cells, 5.44% (at most 28%)
+  PASS slvt: 3013 of 57391 cells, 5.25% (at most 28%)
   1 passed, 0 failed
 
 Scan shift simulation
@@ -55,6 +84,7 @@ Four-state run
 
 ::
 
+  PASS plc_valid: 80492 samples, 0 unknown
   PASS ring_out_valid: 7316 samples, 0 unknown
   PASS scan_out: 80492 samples, 0 unknown
   PASS fe_corr_timing: 80492 samples, 0 unknown

@@ -1,15 +1,15 @@
 name,figure,value
 ofdm_acq,bench_symbol_cycles,8242
-ofdm_acq,cell_area_um2,8946.74
+ofdm_acq,cell_area_um2,9113.71
 ofdm_acq,core_area_um2,75815.3
 ofdm_acq,die_area_um2,78153.9
 ofdm_acq,excepted_endpoints,6692
 ofdm_acq,exceptions,24
-ofdm_acq,hold_slack_ns,0.003127
+ofdm_acq,hold_slack_ns,0.00978
 ofdm_acq,max_delays_ns,10.909
 ofdm_acq,period_ns,0.909
-ofdm_acq,power_mw,82.1235
-ofdm_acq,setup_slack_ns,0.05001
+ofdm_acq,power_mw,82.1803
+ofdm_acq,setup_slack_ns,0.051252
 ofdm_acq,synth_cells,49102
 ofdm_acq,timed_endpoints,46848
-ofdm_acq,wire_length_um,324637
+ofdm_acq,wire_length_um,325235

@@ -1,7 +1,52 @@
 Sign-off of the routed block
 ============================
 
-The whole sign-off ran once, on the layout of run 9, with every check in both modes::
+Whole run on run 13
+-------------------
+
+The whole sign-off ran on a clean checkout of commit e85d6b7, rebuilt from synthesis to GDS by
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (layout of run 13 in ``runs/runs.csv``; the clean
+build reproduced run 13's figures exactly). The sign-off took 4,543 s on 8 cores::
+
+  SIGNOFF PASS ofdm_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff_excerpt.txt`` holds its summary and ``runs/timing_excerpt.txt`` its worst paths.
+
+=========================  ==================================================================
+Figure                     Value
+=========================  ==================================================================
+Setup slack                51.3 ps at SS (``u_pilot_track.wide_a[0]`` to ``wide_digit[2][19]``)
+Hold slack                 9.8 ps at FF (``scan_in[0]`` to a scan input in ``u_pilot_track``)
+Static IR drop             VDD 1.46%, VSS 1.70%, at 82.2 mW (TT, workload run)
+Cell area                  9,113.7 um2, 57,391 cells
+Wire length                325,235 um
+Port register skew         at most 9.1 ps from the mean arrival (``clk_core``, SS)
+Gate-level runs            24 of 24 items
+Mutants                    26 of 30 overall, 15 of 20 in control logic
+Coverage                   98.2% of lines, 97.5% of branches
+=========================  ==================================================================
+
+The DRC check drew 161 of the die's 805 windows, and 58,660 markers in 14 rules that stock blocks
+also break were not judged. The LVS check traced metal and vias to the cells' pins, since the kit
+has no device-level deck. The SRAMs' timing rests on a typical-only view.
+
+The project's own checks ran in the same ``make signoff``: the floorplan and scan target check
+passed 53 of 53 items, the GDS layer check 5 of 5, the SLVT check 1 of 1 (5.25%), and the scan
+shift simulation and the four-state run as given in ``runs/own_checks.rst``.
+
+An unplanned run
+----------------
+
+A dry run of the new ``signoff`` target (``make -n``) started a whole sign-off of ``build/pd12``
+without being asked to, because make runs a recipe that calls make even with ``-n``. It ran while
+the flow was still rewriting that folder from run 11 to run 12, so its inputs changed under it, and
+it overlapped other sign-off runs for most of its 76 minutes. It ended in SIGNOFF PASS (29
+passed), but since its inputs were mixed it is not counted, and no figure here comes from it.
+
+Run 9 and run 11
+----------------
+
+Earlier, the first whole sign-off ran on the layout of run 9, with every check in both modes::
 
   signoff run signoff/ofdm_acq.toml -D results=build/pd -j 8 --out build/so_final --record
 

@@ -8,41 +8,45 @@ core runs at 1.1 GHz; the block has nine fakeram7_2048x39 SRAMs and about 52,000
 
 ![Routed block](runs/ofdm_acq_routed.png)
 
-**Status: not signed off.** The figures below come from the runs named in each row; `runs/` has their records, and
-`signoff/pending` lists every open item with its figure.
+**Status: `signoff run` gives SIGNOFF PASS** on the routed block, from a clean checkout of commit e85d6b7 with
+`make signoff` (28 checks passed, 6 with nothing to judge), and the project's own checks pass on the same layout. The RTL
+is frozen. `runs/` holds the records of every run, and `signoff/pending` lists what is still open.
 
 ## Targets and results
 
-Timing, IR and DRC figures come from `signoff run` on the routed block of run 8 in `runs/runs.csv` (checks drc, ir,
-electrical, slack, clocks and routing), and the remaining layout, timing, deck and logic checks from run 7, which differs
-in its grid and port buffers. Cell counts and the project's own checks (floorplan and scan, GDS layers, SLVT share) come
-from the latest layout of the same flow (commit 7f64054, `LANES` = 8). Bench, coverage and mutants come from the sign-off's
-function checks in a clean clone of commit 6497116.
+Every figure below comes from that whole run (`runs/signoff.rst`, run so-7 in `runs/runs.csv`, layout of run 13),
+`LANES` = 8.
 
 | Target (specification) | Result | Status |
 | --- | --- | --- |
-| `clk_core` 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 3% setup uncertainty, 5% OCV | setup slack +49.1 ps at SS, +209.9 ps at TT, +263 ps at FF | met |
-| Hold at FF, 8 ps uncertainty | hold slack +5.8 ps at FF, +18.4 ps at SS | met |
-| `clk_smp` 204.8 MHz, `clk_ring` 100 MHz, asynchronous | crossings bounded by one period of the faster clock; crossings check passes (run 7) | met |
-| Port budgets (east 410/360 ps, west 2.2 ns/450 ps, north 400 ps, south 4.0 ns) | sdc and constrained checks pass (run 7); port registers within 11.7 ps of the mean arrival | met |
-| Modes `func` and `shift` (scan shift at 100 MHz) | both timed; shift setup slack +5.34 ns at SS | met |
-| Full scan | 16 chains (0-13 `clk_core`, 14 `clk_smp`, 15 `clk_ring`), 756-757 flops on core chains, 11,682 scan flops | met (floorplan and scan check) |
-| Clock gating | one gate per lane, correlator, buffer writer, tracker and score path, enables ORed with reset | in the RTL |
-| Outline 3:2 at 50% starting utilization | die 342.39 x 228.26 um (78,154 um2), (cells + macros) / core = 50.09% | met; fixed at RTL freeze, which is not declared yet |
-| NE keep-out 30 x 30 um: no cells, no routing on M1-M5 | 0 cells, 0 nets on M1-M5 in the square, obstructions on M1-M5 | met |
-| Layers M1-M7 only; no shape on M8, M9 or vias above M7 in the GDS | routing M2-M7; GDS layer check: 0 shapes on M8, M9, V7, V8, V9 | met |
-| Static IR 2.5% per rail, M7 feed points at 40 um pitch, 4 mW per SRAM | 1.65% (11.5 mV) on the worse rail | met |
-| IR and routing close with straps on M6/M7 | IR met, 0 router violations, 0 DRC markers | met |
-| SLVT at most 28% of cells | 5.44% (3,003 of 55,166) | met |
+| `clk_core` 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 3% setup uncertainty, 5% OCV | setup slack +51.3 ps at SS, +210.9 ps at TT, +258.1 ps at FF | met |
+| Hold at FF, 8 ps uncertainty | hold slack +9.8 ps at FF, +14.7 ps at TT, +21.5 ps at SS | met |
+| `clk_smp` 204.8 MHz, `clk_ring` 100 MHz, asynchronous | crossings check passes (9 of 9) | met |
+| Port budgets (east 410/360 ps, west 2.2 ns/450 ps, north 400 ps, south 4.0 ns) | sdc and constrained checks pass; port registers within 9.1 ps of the mean clock arrival at SS | met |
+| Modes `func` and `shift` (scan shift at 100 MHz) | both timed at SS, TT and FF; shift setup slack +5.35 ns at SS | met |
+| Full scan | 16 chains (0-13 `clk_core`, 14 `clk_smp`, 15 `clk_ring`), 756-757 flops on core chains, 11,682 scan flops; shift simulation of the final netlist passes every chain | met |
+| Clock gating | one gate per lane, correlator, buffer writer, tracker and score path | in the RTL |
+| Outline 3:2 at 50% starting utilization | die 342.39 x 228.26 um (78,153.9 um2), core 338.31 x 224.10 um, (cells + macros) / core = 50.09% on the frozen netlist | met, fixed at RTL freeze |
+| NE keep-out 30 x 30 um: no cells, no routing on M1-M5 | 0 cells and 0 nets on M1-M5 in the square (floorplan check) | met |
+| Layers M1-M7 only; no shape on M8, M9 or vias above M7 in the GDS | routing M2-M7; GDS layer check: 0 shapes on V7, M8, V8, M9, V9 | met |
+| Static IR 2.5% per rail, M7 feed points at 40 um pitch, 4 mW per SRAM | VDD 1.46% (10.2 mV), VSS 1.70% (11.9 mV), 82.2 mW at TT on the workload run | met |
+| IR and routing close with straps on M6/M7 | 0 opens, 0 shorts, 0 router violations on 62,453 signal nets | met |
+| SLVT at most 28% of cells | 5.25% (3,013 of 57,391) | met |
 | Throughput: 8K symbol's search and tracking within 8,256 cycles | `symbol_cycles` 8,242 (workload run) | met |
-| About 50,000 placed cells, nine fakeram7_2048x39 | 52,012 after detailed placement, 55,166 routed; macro area 30,482.8 um2 | LANES = 8, the nearest setting |
-| Bench, coverage, mutants | 12 of 12 runs pass; coverage 98.2% lines, 97.5% branches; mutants 26 of 30 and 15 of 20 | met |
-| DRC and LVS | 0 DRC markers (run 8); LVS passes (run 7) | met |
-| Gate-level simulation, whole sign-off in one run | whole run on run 9: 25 passed, 4 failed; gatesim (96 of 96 runs), goals and record failed only on stale open rows, electrical on the scan_mode net's slew (536 ps). Run 11 fixes the slew, and the sign-off's 12 layout, timing, logic and deck checks pass on it (setup +50.0 ps, hold +3.1 ps, IR 1.46% and 1.68%) | open: no whole run on run 11 yet |
+| About 50,000 placed cells, nine fakeram7_2048x39 | 49,102 after synthesis, 52,013 after detailed placement, 57,391 routed (4,487 hold buffers); macro area 30,482.8 um2 | `LANES` = 8, the nearest setting |
+| Bench, coverage, mutants | 12 of 12 runs and 2 of 2 extra runs pass; coverage 98.2% lines, 97.5% branches; mutants 26 of 30 and 15 of 20 | met |
+| DRC and LVS | the deck's 258 rules pass on the 161 of 805 windows that the sign-off draws, and the GDS holds every wire and cell of the database; 58,660 markers in 14 rules that stock blocks also break are not judged. LVS passes (metal and vias traced to the cells' pins; the kit has no device-level deck) | met, with those limits |
+| Gate-level simulation | every run on the synthesized and the final netlist, from three random starts and from all ones (24 of 24) | met |
 
-What is open: no single sign-off run has yet passed every check at once (`runs/signoff.rst`), so the block is not signed off; the RTL is not
-frozen; and the hand-off Liberty views are written per corner but have not been checked by a top-level run.
-`signoff/pending` lists each open item with its figure.
+What is open: nine mutants survive (`runs/mutants.rst`); the hand-off Liberty views and abstract have not been read by a
+top-level run; and the SRAM timing is an estimate from a typical-only view. See `signoff/pending` and
+`doc/integration.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit 4771a8f (the last change to `rtl/`). Every later change to it needs a reason from a sign-off
+report, a design review row or a failing test. The outline above is the one that the 50% rule gives on the netlist of that
+RTL, and `flow/floorplan.tcl` holds it fixed.
 
 ## Build and test
 
