@@ -67,6 +67,12 @@ below y = 195 um, clear of the keep-out. The clock pins of ``clk_core`` and ``cl
 Drive every input with at least the strength of BUFx2_ASAP7_75t_L and load every output with no more than 4 fF, as the
 constraints assume. Port budgets count from the mean clock arrival at the block's registers.
 
+The block meets hold at the fast corner by at least 9.8 ps alone (whole sign-off run on commit e85d6b7). Its worst hold
+path starts at ``scan_in[0]``, so the chip's scan source should arrive no earlier than the constraints' input delay
+assumes. The flow keeps this margin on purpose, because a block's paths read a few ps worse inside the chip's flat timing
+than alone. Note that a timer that holds ``scan_en`` at 0 by case analysis may read the full adders' CI to SN arcs in
+``diff_prod`` faster than the sign-off does. The flow pads those ends too, and reads at least 10.3 ps in both views.
+
 Straps and channels
 -------------------
 
