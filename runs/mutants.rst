@@ -67,3 +67,63 @@ To keep the twelve runs near 36 s together, some coverage moved or went: ``cp102
 8K to 4K change, ``cfg_during_run`` no longer checks corrections, ``rst_smp`` and ``rst_ring`` reset right after the lock
 rather than while tracking, and ``stalls`` has no detection. Every review row keeps a run. A lost preamble symbol that is bad,
 and therefore not counted as a miss (second review, case S6), is in no run yet.
+
+Draw of the frozen RTL
+----------------------
+
+The RTL changes before freeze moved the draw, so the numbers above belong to the earlier one. The
+whole sign-off run on commit e85d6b7 caught 26 of 30 overall and 15 of 20 in control logic. Each of
+its nine survivors was applied by hand to a copy of the RTL and run through all fourteen runs, and
+its effect on the ports was traced from the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Finding
+   * - 6
+     - ``arm_commit`` stuck at 0 in the buffer's distance count
+     - Seen at the ports: with a sample written in the cycle of the lock, every later forward starts
+       one sample late. No run wrote a sample in that cycle. Now caught: each run with a forward start
+       check pauses the samples for its own number of ``clk_smp`` cycles before sample 64, so the lock
+       falls at different phases, and five runs fail on the mutant.
+   * - 100
+     - ``mid_valid`` of the buffer loses its reset
+     - Seen only with a core reset of one clock edge, which only the scan bypass allows, since the
+       synchronizer holds a functional reset for two edges. Now caught by ``rst_core``, which first
+       resets the core for one edge with ``scan_mode`` = 1 and checks that no word leaves.
+   * - 13
+     - Bit 15 of an energy term before n = N
+     - Not visible: each such term is added and subtracted again before the first window.
+   * - 14
+     - The tracker's clock gate held open
+     - Not visible with ``scan_en`` at 0: every register it clocks is refreshed before use or held in
+       reset outside tracking.
+   * - 25
+     - Reset bypass of the ring domain taken as functional
+     - Not visible in any mode: an induction proof of the two versions, from a start of zeros, showed
+       them equal for all inputs, since the second stage clears at once while the raw reset is low.
+   * - 96
+     - ``PEAK_OFFSET`` follows the core every ring cycle
+     - Only timing moves, by 2 to 3 ring cycles; the interface gives no exact latency to check.
+   * - 97
+     - Lane 0's group valid stuck at 1
+     - Not visible: the extra bins after a valid-low break are never read, and the first bin of the
+       next window clears them.
+   * - 105
+     - The candidate metric reloaded every cycle
+     - Not visible: its operands change only at stage 11, and samples are at least 5 cycles apart.
+   * - 109
+     - The score gate ignores ``bin_busy``
+     - Not visible: the gate still opens two cycles before the first bin reaches the score path.
+
+The catch of mutant 6 depends on where the lock falls against the sample clock, and the pauses were
+chosen by running the mutant. A later change of the writer's or the correlator's timing can move
+the lock so that no run catches it, without any run failing.
+
+With these checks, ``signoff run signoff/ofdm_acq.toml --only bench,coverage,mutants,gatesim -j 8``
+on the layout of the whole run gave 27 of 30 overall and 16 of 20 in control logic, the seven
+survivors being those found not visible above. Coverage stayed at 98.2% of lines and 97.5% of
+branches, and all 24 gate-level items passed.
+
