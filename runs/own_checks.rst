@@ -1,15 +1,16 @@
 Project's own checks on the latest layout
 =========================================
 
-Run by ``make signoff`` on a clean checkout of commit e85d6b7, on the routed block of that checkout
+Run by ``make signoff`` on a clean checkout of commit 829de5c, on the routed block of that checkout
 (layout of run 13, LANES = 8), after the whole sign-off run. Each block below is the end of the
 check's output.
 
 Floorplan and scan targets
 --------------------------
 
-The feed point items were added after the whole run; the check ran again on the same final DEF with
-them (the items of single chains and pins, and those of inputs and settings, are left out here)::
+The items of single chains and pins, and those of inputs and settings, are left out here.
+
+::
 
   -- outline
   PASS outline/aspect: die 342.390 x 228.260 um, 1.5000:1 (3:2)

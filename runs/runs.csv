@@ -23,3 +23,4 @@ so-6,build/so_pd12,"sign-off electrical, slack and clocks on run 12",signoff,51.
 so-x,build/signoff/ofdm_acq,"unplanned whole sign-off of build/pd12 started by a dry run of make signoff while the flow rewrote that folder",signoff,51.3,,9.8,,,9113.2,,,"not counted: inputs changed during the run (SIGNOFF PASS, 29 passed)"
 so-7,build/signoff/ofdm_acq (clean checkout),"whole sign-off by make signoff on a clean checkout of commit e85d6b7, layout of run 13",signoff,51.3,,9.8,0,0,9113.7,57391,5.25,"SIGNOFF PASS, 28 passed, 6 not applicable; IR 1.46% and 1.70%"
 so-8,build/so_tb2,"bench, coverage, mutants and gate-level runs with the checks for survivors 6 and 100, layout of run 13",signoff,,,,,,,,,"PASS 4 of 4; mutants 27 of 30 and 16 of 20"
+so-9,build/signoff/ofdm_acq (clean checkout),"whole sign-off by make signoff on a clean checkout of commit 829de5c, layout of run 13",signoff,51.3,,9.8,0,0,9113.7,57391,5.25,"SIGNOFF PASS, 28 passed, 6 not applicable; mutants 27 of 30 and 16 of 20; own checks pass"

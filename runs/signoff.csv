@@ -8,7 +8,7 @@ ofdm_acq,exceptions,24
 ofdm_acq,hold_slack_ns,0.00978
 ofdm_acq,max_delays_ns,10.909
 ofdm_acq,period_ns,0.909
-ofdm_acq,power_mw,82.1803
+ofdm_acq,power_mw,82.1802
 ofdm_acq,setup_slack_ns,0.051252
 ofdm_acq,synth_cells,49102
 ofdm_acq,timed_endpoints,46848

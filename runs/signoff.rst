@@ -1,16 +1,19 @@
 Sign-off of the routed block
 ============================
 
-Whole run on run 13
--------------------
+Whole run on commit 829de5c
+---------------------------
 
-The whole sign-off ran on a clean checkout of commit e85d6b7, rebuilt from synthesis to GDS by
+The whole sign-off ran on a clean checkout of commit 829de5c, rebuilt from synthesis to GDS by
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (layout of run 13 in ``runs/runs.csv``; the clean
-build reproduced run 13's figures exactly). The sign-off took 4,543 s on 8 cores::
+build reproduced run 13's figures exactly). The sign-off took 3,907 s on 8 cores::
 
   SIGNOFF PASS ofdm_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``runs/signoff_excerpt.txt`` holds its summary and ``runs/timing_excerpt.txt`` its worst paths.
+``runs/signoff_excerpt.txt`` holds its summary and ``runs/timing_excerpt.txt`` its worst paths. The
+whole run before it, on commit e85d6b7 with the same layout and the bench before the checks for the
+surviving mutants, also gave SIGNOFF PASS with the same figures, except mutants at 26 of 30 and 15 of
+20.
 
 =========================  ==================================================================
 Figure                     Value
@@ -22,7 +25,7 @@ Cell area                  9,113.7 um2, 57,391 cells
 Wire length                325,235 um
 Port register skew         at most 9.1 ps from the mean arrival (``clk_core``, SS)
 Gate-level runs            24 of 24 items
-Mutants                    26 of 30 overall, 15 of 20 in control logic
+Mutants                    27 of 30 overall, 16 of 20 in control logic
 Coverage                   98.2% of lines, 97.5% of branches
 =========================  ==================================================================
 
@@ -30,9 +33,7 @@ The DRC check drew 161 of the die's 805 windows, and 58,660 markers in 14 rules 
 also break were not judged. The LVS check traced metal and vias to the cells' pins, since the kit
 has no device-level deck. The SRAMs' timing rests on a typical-only view.
 
-The project's own checks ran in the same ``make signoff``: the floorplan and scan target check
-passed 53 of 53 items, the GDS layer check 5 of 5, the SLVT check 1 of 1 (5.25%), and the scan
-shift simulation and the four-state run as given in ``runs/own_checks.rst``.
+The project's own checks ran in the same ``make signoff`` and passed (``runs/own_checks.rst``).
 
 An unplanned run
 ----------------

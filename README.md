@@ -8,13 +8,13 @@ core runs at 1.1 GHz; the block has nine fakeram7_2048x39 SRAMs and about 52,000
 
 ![Routed block](runs/ofdm_acq_routed.png)
 
-**Status: `signoff run` gives SIGNOFF PASS** on the routed block, from a clean checkout of commit e85d6b7 with
+**Status: `signoff run` gives SIGNOFF PASS** on the routed block, from a clean checkout of commit 829de5c with
 `make signoff` (28 checks passed, 6 with nothing to judge), and the project's own checks pass on the same layout. The RTL
 is frozen. `runs/` holds the records of every run. `signoff/pending` has no row, since the sign-off found no miss.
 
 ## Targets and results
 
-Every figure below comes from that whole run (`runs/signoff.rst`, run so-7 in `runs/runs.csv`, layout of run 13),
+Every figure below comes from that whole run (`runs/signoff.rst`, run so-9 in `runs/runs.csv`, layout of run 13),
 `LANES` = 8.
 
 | Target (specification) | Result | Status |
@@ -34,12 +34,12 @@ Every figure below comes from that whole run (`runs/signoff.rst`, run so-7 in `r
 | SLVT at most 28% of cells | 5.25% (3,013 of 57,391) | met |
 | Throughput: 8K symbol's search and tracking within 8,256 cycles | `symbol_cycles` 8,242 (workload run) | met |
 | About 50,000 placed cells, nine fakeram7_2048x39 | 49,102 after synthesis, 52,013 after detailed placement, 57,391 routed (4,487 hold buffers); macro area 30,482.8 um2 | `LANES` = 8, the nearest setting |
-| Bench, coverage, mutants | 12 of 12 runs and 2 of 2 extra runs pass; coverage 98.2% lines, 97.5% branches; mutants 26 of 30 and 15 of 20 | met |
+| Bench, coverage, mutants | 12 of 12 runs and 2 of 2 extra runs pass; coverage 98.2% lines, 97.5% branches; mutants 27 of 30 and 16 of 20 | met |
 | DRC and LVS | the deck's 258 rules pass on the 161 of 805 windows that the sign-off draws, and the GDS holds every wire and cell of the database; 58,660 markers in 14 rules that stock blocks also break are not judged. LVS passes (metal and vias traced to the cells' pins; the kit has no device-level deck) | met, with those limits |
 | Gate-level simulation | every run on the synthesized and the final netlist, from three random starts and from all ones (24 of 24) | met |
 
-What is open, though no sign-off check fails on it: nine mutants of the draw survive within the bars
-(`runs/mutants.rst`); the hand-off Liberty views and abstract have not been read by a top-level run; and the SRAM timing
+What is open, though no sign-off check fails on it: seven mutants of the draw survive within the bars, each traced to
+no visible effect at the ports (`runs/mutants.rst`); the hand-off Liberty views and abstract have not been read by a top-level run; and the SRAM timing
 is an estimate from a typical-only view (`doc/integration.rst`).
 
 ## RTL freeze
