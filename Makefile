@@ -41,13 +41,14 @@ LIBS_SLOW := $(call corner_libs,LVT,SS) $(call corner_libs,SLVT,SS) $(MEMORY_LIB
 # library name, since a library read twice is taken once.
 MEMORY_LIB_FAST := $(RESULTS)/tech/fakeram7_2048x39_fast.lib
 LIBS_FAST := $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF) $(MEMORY_LIB_FAST)
+LIBS_TYPICAL := $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT) $(MEMORY_LIB)
 
 # weak cells, latches, scan flops before the swap, inferred clock gates, and flops without a scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
 # Layout also bars the clock inverters, which repair otherwise puts on data nets such as the scan outputs.
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* CKINVDC*
 
-export DESIGN LANES RESULTS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS LIBS_SLOW LIBS_FAST SDC_FUNC
+export DESIGN LANES RESULTS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS LIBS_SLOW LIBS_FAST LIBS_TYPICAL SDC_FUNC
 export TOP := $(DESIGN)
 export SDC := $(SDC_FUNC)
 export SYNTH_LIBS := $(LIBS_SYNTH)
@@ -70,13 +71,13 @@ define run_stage
 	@mkdir -p $(LOGS)
 	@echo "== $(1): $(2)"
 	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(floorplan|scan_swap|scan_stitch|place_gpl|place|cts|clocks|groute|route|eco|finish|views|metrics|stage|synth_report|tech_lef|checks|picture|equiv|gds|groute_hold|eco_hold|memory_hold):' $(LOGS)/$(1).log; \
+	  grep -E '^(floorplan|scan_swap|scan_stitch|place_gpl|place|cts|clocks|groute|route|eco|finish|views|abstract|views_check|metrics|stage|synth_report|tech_lef|checks|picture|equiv|gds|groute_hold|eco_hold|memory_hold):' $(LOGS)/$(1).log; \
 	  echo "== $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(LOGS)/$(1).log"; \
 	  if [ $$status -ne 0 ]; then tail -n 30 $(LOGS)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: print-env all synth floorplan place_gpl place cts groute route eco finish views signoff ci-flow equiv picture \
-  clean FORCE
+.PHONY: print-env all synth floorplan place_gpl place cts groute route eco finish views views-check views-update signoff \
+  ci-flow equiv picture clean FORCE
 all: finish
 
 synth: $(RESULTS)/1_synth.v
@@ -179,7 +180,9 @@ $(RESULTS)/8_final.odb $(RESULTS)/8_final.def $(RESULTS)/8_final.v $(RESULTS)/8_
 
 # timing views of the routed block: Liberty and SPEF per corner, each corner in a session of its own
 VIEWS_SDC := $(RESULTS)/views/$(DESIGN)_views.sdc
-CORNERS_VIEWS := slow fast
+CORNERS_VIEWS := slow fast typical
+VIEWS_LIBS := $(foreach corner,$(CORNERS_VIEWS),$(RESULTS)/views/$(DESIGN)_$(corner).lib)
+VIEWS_LEF := $(RESULTS)/views/$(DESIGN).lef
 
 $(VIEWS_SDC): $(SDC_FUNC)
 	@mkdir -p $(@D)
@@ -189,7 +192,50 @@ $(VIEWS_SDC): $(SDC_FUNC)
 $(RESULTS)/8_final_%.lib $(RESULTS)/8_final_%.spef: $(RESULTS)/8_final.odb $(VIEWS_SDC) flow/views.tcl flow/setup.tcl
 	$(call pnr_stage_env,8_views_$*,CORNERS=$* SDC_FUNC=$(VIEWS_SDC),flow/views.tcl)
 
-views: $(foreach corner,$(CORNERS_VIEWS),$(RESULTS)/8_final_$(corner).lib $(RESULTS)/8_final_$(corner).spef)
+# The chip's copies begin with a fixed line in place of the writer's own, so that a copy built from
+# an equal layout equals the one committed under views/. VIEWS_LAYOUT names the run in runs/runs.csv
+# whose layout the committed copies come from: change it with make views-update.
+VIEWS_LAYOUT := run 13
+$(RESULTS)/views/$(DESIGN)_%.lib: $(RESULTS)/8_final_%.lib
+	{ echo '/* Written by make views from the routed layout of $(VIEWS_LAYOUT), $* corner */'; \
+	  sed '1{/generated-by:/d}' $<; } > $@
+
+$(VIEWS_LEF): $(RESULTS)/8_final.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call pnr_stage_env,8_abstract,ABSTRACT_LEF=$@.written,flow/abstract.tcl)
+	{ echo '# Written by make views from the routed layout of $(VIEWS_LAYOUT)'; \
+	  sed '1{/generated-by:/d}' $@.written; } > $@
+	@rm -f $@.written
+
+views: $(foreach corner,$(CORNERS_VIEWS),$(RESULTS)/8_final_$(corner).lib $(RESULTS)/8_final_$(corner).spef) \
+  $(VIEWS_LIBS) $(VIEWS_LEF)
+
+# copy the built abstract and Liberty views into views/, to be committed after a change that moves them
+views-update: views
+	cp $(VIEWS_LIBS) $(VIEWS_LEF) views/
+
+# The views against the routed block: each model's port arcs against flat timing with the block's
+# SPEF, one corner a session, and the abstract as the chip's router reads it
+VIEWS_CHECK := $(RESULTS)/views_check
+
+$(VIEWS_CHECK)/%_flat.tsv: $(RESULTS)/8_final.odb $(RESULTS)/8_final_%.spef $(VIEWS_SDC) scripts/views_timing.tcl flow/setup.tcl
+	@mkdir -p $(@D)
+	$(call pnr_stage_env,views_check_flat_$*,CORNERS=$* SDC_FUNC=$(VIEWS_SDC) VIEWS_SIDE=flat \
+	  VIEWS_SPEF=$(RESULTS)/8_final_$*.spef VIEWS_TABLE=$@,scripts/views_timing.tcl)
+
+$(VIEWS_CHECK)/%_model.tsv: $(RESULTS)/views/$(DESIGN)_%.lib $(VIEWS_SDC) scripts/views_timing.tcl
+	@mkdir -p $(@D)
+	$(call pnr_stage_env,views_check_model_$*,CORNERS=$* SDC_FUNC=$(VIEWS_SDC) VIEWS_SIDE=model VIEWS_LIB=$< \
+	  VIEWS_TABLE=$@,scripts/views_timing.tcl)
+
+$(VIEWS_CHECK)/abstract.tsv: $(VIEWS_LEF) $(TECH_LEF) scripts/views_abstract.tcl
+	@mkdir -p $(@D)
+	$(call pnr_stage_env,views_check_abstract,VIEWS_LEF=$< VIEWS_TABLE=$@,scripts/views_abstract.tcl)
+
+views-check: views $(foreach corner,$(CORNERS_VIEWS),$(VIEWS_CHECK)/$(corner)_flat.tsv $(VIEWS_CHECK)/$(corner)_model.tsv) \
+  $(VIEWS_CHECK)/abstract.tsv
+	python3 scripts/check_views.py --tables $(VIEWS_CHECK) --corners '$(CORNERS_VIEWS)' --libs '$(VIEWS_LIBS)' \
+	  --lef $(VIEWS_LEF) --read $(VIEWS_CHECK)/abstract.tsv --def $(RESULTS)/8_final.def
 
 # Sign-off: the flow to GDS and views from this checkout, every check of the sign-off configuration in
 # both modes, then the project's own checks of the routed block
@@ -202,6 +248,7 @@ signoff: finish
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  || { echo "== signoff: the sign-off run failed"; failed=1; }; \
 	$(MAKE) --no-print-directory checks-final || { echo "== signoff: a check of the routed block failed"; failed=1; }; \
+	$(MAKE) --no-print-directory views-check || { echo "== signoff: a view differs from the routed block"; failed=1; }; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk scan-sim four-state \
 	  SCAN_SIM_NETLIST=$(RESULTS)/8_final.v SCAN_SIM_CHAINS=$(RESULTS)/scan_chains.tsv \
 	  || { echo "== signoff: the scan shift or four-state run failed"; failed=1; }; \
@@ -233,7 +280,32 @@ FORCE:
 # print the settings that the flow's scripts read, for a session by hand: eval $(make -s print-env)
 print-env:
 	@echo export $(foreach name,DESIGN LANES RESULTS THREADS PLATFORM_DIR TECH_LEF SDC_FUNC,$(name)='$($(name))') \
-	  CELL_LEFS='"$(CELL_LEFS)"' LIBS_SLOW='"$(LIBS_SLOW)"' LIBS_FAST='"$(LIBS_FAST)"' DONT_USE='"$(PNR_DONT_USE)"'
+	  CELL_LEFS='"$(CELL_LEFS)"' LIBS_SLOW='"$(LIBS_SLOW)"' LIBS_FAST='"$(LIBS_FAST)"' \
+	  LIBS_TYPICAL='"$(LIBS_TYPICAL)"' DONT_USE='"$(PNR_DONT_USE)"'
+
+# Critical paths and clock figures of a routed block, one session a corner and mode:
+# make paths RESULTS=FOLDER [PATHS_DIR=FOLDER]. It reads the results folder and writes only to PATHS_DIR.
+PATHS_DIR ?= $(RESULTS)/paths
+PATHS_CORNERS := slow typical fast
+PATHS_MODES := func shift
+
+.PHONY: paths
+paths:
+	@test -f $(RESULTS)/8_final.odb -a -f $(RESULTS)/8_final.spef || \
+	  { echo "paths: no routed block in $(RESULTS), run make finish first"; exit 1; }
+	@mkdir -p $(PATHS_DIR)/logs
+	@failed=0; \
+	for corner in $(PATHS_CORNERS); do \
+	  for mode in $(PATHS_MODES); do \
+	    log=$(PATHS_DIR)/logs/$${corner}_$$mode.log; \
+	    echo "== paths: $$corner corner, $$mode mode, log $$log"; \
+	    env CORNERS=$$corner MODE=$$mode MODE_SDC=constraints/$(DESIGN)_$$mode.sdc PATHS_DIR=$(PATHS_DIR) \
+	      $(PNR) flow/paths.tcl > $$log 2>&1 \
+	      || { echo "== paths: $$corner $$mode failed"; tail -n 20 $$log; failed=1; continue; }; \
+	    grep '^paths:' $$log; \
+	  done; \
+	done; \
+	test $$failed -eq 0
 
 # checks on every landing (kept beside the constraints)
 -include ci.mk

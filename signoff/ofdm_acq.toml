@@ -89,3 +89,12 @@ sources.VSS = [
 top = "ofdm_acq_tb"
 files = ["tb/ofdm_acq_tb.sv"]
 plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit"]
+
+# The chip's abstract and timing models, committed under views/ and written again by make views
+[[rebuilt]]
+committed = "views/ofdm_acq.lef"
+built = "$results/views/ofdm_acq.lef"
+
+[[rebuilt]]
+committed = "views/ofdm_acq_*.lib"
+built = "$results/views/ofdm_acq_*.lib"
