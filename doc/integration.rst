@@ -1,97 +1,391 @@
 Integration notes
 =================
 
-These notes are for the chip's top-level owner. The block ``ofdm_acq`` is delivered as a hard block, placed twice on the chip,
-once per OFDM channel. Build every view from a checkout with ``make finish`` (layout) and ``make signoff`` (layout and
-sign-off).
+The chip places two copies of the hard block ``ofdm_acq``, one for each OFDM channel. Each copy is
+a flat, routed block on ASAP7 with the M1-M7 stack, 342.39 x 228.26 um, with nine SRAMs in a row
+along its north edge and its logic in a band along the south edge. This guide gives what you need
+to place, feed, clock, time and test a copy. The figures come from the routed block in
+``build/rel`` (commit 3a76e80) unless a table names another run.
 
 Views
 -----
+
+Build every view from a checkout with ``make finish``, which ends with ``make views``. The abstract
+and the timing models are also committed under ``views/``. Files in the table lie in the results
+folder (``build/ofdm_acq`` by default).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File after ``make finish``
+     - File
    * - Layout
-     - ``build/ofdm_acq/8_final.gds``
+     - ``8_final.gds``
    * - Abstract
-     - ``build/ofdm_acq/8_final.lef``
+     - ``views/ofdm_acq.lef``. The finish stage's ``8_final.lef`` leaves the layers open between the
+       block's shapes and is not the chip's abstract.
    * - Netlist
-     - ``build/ofdm_acq/8_final.v``
+     - ``8_final.v``
    * - Parasitics
-     - ``build/ofdm_acq/8_final.spef``, and ``8_final_slow.spef`` and ``8_final_fast.spef`` beside it (the kit has one RC
-       model, so the three differ only in their header)
+     - ``8_final.spef``, and ``8_final_slow.spef``, ``8_final_typical.spef`` and ``8_final_fast.spef``
+       (the kit has one RC model, so they differ only in their header)
    * - Constraints
-     - ``constraints/ofdm_acq_func.sdc`` and ``constraints/ofdm_acq_shift.sdc``
+     - ``8_final.sdc`` (mode ``func``) and ``constraints/ofdm_acq_shift.sdc`` (mode ``shift``)
    * - Timing model
-     - ``build/ofdm_acq/8_final_slow.lib`` and ``8_final_fast.lib``, each written in a session that loads its own
-       corner's libraries only, from the functional constraints without ``set_driving_cell`` (``make views``)
+     - ``views/ofdm_acq_slow.lib``, ``_typical.lib`` and ``_fast.lib``, one corner a session, from the
+       functional constraints without ``set_driving_cell``
 
-Every figure that rests on the SRAMs' timing is an estimate, because fakeram7_2048x39 has a typical view only. The
-constraints derate those instances by 10%.
-
-Power
------
-
-The block's top straps are vertical on M7. The chip's grid must feed them at these points, measured from the block's origin
-(its south-west die corner):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Feed points (um)
-   * - VDD
-     - (20 + 40i, 20 + 40j)
-   * - VSS
-     - (40 + 40i, 20 + 40j)
-
-for every i and j that fall inside the die. The static IR drop inside the block is held to 2.5% per rail with these points
-as ideal sources and 4 mW per SRAM. The block is one level, so that budget is its own. A drop in the chip's grid above the
-feed points adds to it.
-
-M8 and M9 are not used: the block's GDS has no shape on M8, M9 or the vias above M7, and its routing stops at M7. The
-chip's own straps may run over the block on M8 and M9.
-
-The north-east corner of the block (30 x 30 um) is kept free for the chip's process monitor: it holds no cell and no routing
-on M1 to M5. M6 and M7 may cross it.
+The timing models carry the block's on-chip variation in every port arc, so do not derate the
+block's instances again at the chip.
 
 Pins
 ----
 
-Pins sit on M4 on the west and east edges and on M5 on the north and south edges, in interface order. The east pins stay
-below y = 195 um, clear of the keep-out. The clock pins of ``clk_core`` and ``clk_ring`` are on the south edge, with
-``clk_core`` at its middle; ``clk_smp`` is on the west edge with the sample interface.
+Pins sit on M4 on the west and east edges and on M5 on the north and south edges, grouped by
+interface. In the block's own frame (R0, origin at the south-west die corner):
 
-Drive every input with at least the strength of BUFx2_ASAP7_75t_L and load every output with no more than 4 fF, as the
-constraints assume. Port budgets count from the mean clock arrival at the block's registers.
+.. list-table::
+   :header-rows: 1
 
-The block meets hold at the fast corner by at least 9.8 ps alone (whole sign-off run on commit e85d6b7). Its worst hold
-path starts at ``scan_in[0]``, so the chip's scan source should arrive no earlier than the constraints' input delay
-assumes. The flow keeps this margin on purpose, because a block's paths read a few ps worse inside the chip's flat timing
-than alone. Note that a timer that holds ``scan_en`` at 0 by case analysis may read the full adders' CI to SN arcs in
-``diff_prod`` faster than the sign-off does. The flow pads those ends too, and reads at least 10.3 ps in both views.
+   * - Edge
+     - Interface
+     - Ports
+     - Position (um)
+   * - West
+     - front-end
+     - ``fe_corr_toggle``, ``fe_corr_timing``, ``fe_corr_phase``, then ``clk_smp``, ``rst_smp_n``,
+       ``fe_smp_valid``, ``fe_smp_i``, ``fe_smp_q``
+     - y = 4 to 222, ``clk_smp`` at y = 70
+   * - East
+     - FFT
+     - ``fft_bin_valid``, ``fft_bin_index``, ``fft_bin_i``, ``fft_bin_q``, then ``fft_out_ready``,
+       ``fft_out_valid``, ``fft_out_sop``, ``fft_out_i``, ``fft_out_q``
+     - y = 4 to 190
+   * - North
+     - PLC decoder
+     - ``plc_valid``, ``plc_bin``, ``plc_score``, ``plc_symbol``
+     - x = 296 to 311
+   * - South
+     - ring, clocks, resets, test
+     - ``rst_core_n``, ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_id``, ``ring_out_*``, ``clk_core``,
+       ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - x = 10 to 332, ``clk_core`` at x = 171.18
 
-Straps and channels
--------------------
+Drive every input with at least the strength of BUFx2_ASAP7_75t_L and load every output with no
+more than 4 fF, as the constraints assume.
 
-``ring_id`` selects the block's node id on the register ring. Tie it to a different value on each of the two copies.
-``ring_in_*`` of one copy may be fed from ``ring_out_*`` of the other, or from another node, since each word leaves three
-``clk_ring`` cycles after it arrived.
+Orientation
+-----------
 
-The FFT channel that serves a copy must be reset with that copy's ``rst_core_n``, because the block drops its tag of every
-symbol in flight when its core resets. After the reset the FFT must start again at the next ``fft_out_sop``. The FFT returns
-one contiguous burst of bins per symbol, in the order that the symbols were sent, with at least 32 core cycles between the
-last bin of one burst and the first bin of the next.
+You can place a copy in R0, MX, MY or R180. Mirroring keeps every pin on its layer and every
+layer in its direction, and it changes no wire, so the parasitics and timing views hold in all
+four. R90 and R270 are not allowed, since they would turn the rows and put the M4 pins on the
+north and south edges.
 
-The corrections ``fe_corr_timing`` and ``fe_corr_phase`` are stable whenever ``fe_corr_toggle`` is stable, so the front-end
-can take them on its own clock after synchronizing the toggle.
+A mirror moves the interfaces to the opposite edge, and with them the north-east keep-out, which
+must hold the chip's process monitor in every copy. Positions below are in the placed copy's frame,
+from the south-west corner of its footprint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - FFT
+     - Front-end
+     - PLC decoder
+     - Ring, clocks, test
+     - Keep-out, 30 x 30 um
+   * - R0
+     - east
+     - west
+     - north, x = 296 to 311
+     - south
+     - north-east, x = 312.39 to 342.39, y = 198.26 to 228.26
+   * - MY (flipped east to west)
+     - west
+     - east
+     - north, x = 31 to 47
+     - south, order reversed
+     - north-west, x = 0 to 30, y = 198.26 to 228.26
+   * - MX (flipped north to south)
+     - east
+     - west
+     - south, x = 296 to 311
+     - north
+     - south-east, x = 312.39 to 342.39, y = 0 to 30
+   * - R180
+     - west
+     - east
+     - south, x = 31 to 47
+     - north, order reversed
+     - south-west, x = 0 to 30, y = 0 to 30
+
+The keep-out holds no cell of the block and no block wire on M1 to M5, and the block's M6 and M7
+straps and wires cross it. The chip's monitor and its wires on M1 to M5 reach it from the two die
+edges that bound it.
+
+The die is not a whole number of M4 or M5 pitches (0.048 um), so a mirrored copy's pins do not
+fall on the tracks of an unmirrored copy at the same grid. Place each copy so that its pin centres
+land on the chip's tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Pin centres from the copy's origin, modulo 0.048 um
+   * - North and south (M5), R0 and MX
+     - 0.012 um in x
+   * - North and south (M5), MY and R180
+     - 0.042 um in x
+   * - West and east (M4), R0 and MY
+     - 0.012 um in y
+   * - West and east (M4), MX and R180
+     - 0.008 um in y
+
+The chip has no layer above M7, and the block routes on M2 to M7 and carries its straps on M5 to
+M7 over the whole footprint, so no chip wire can cross a copy. The abstract covers the die on M1 to
+M7 and leaves only M1 to M5 open over the keep-out.
+
+Power
+-----
+
+The block's top straps run vertically on M7, 0.64 um wide, VDD through x = 20 + 40i um and VSS
+through x = 40 + 40i um in R0. The chip feeds them at fixed points: 54 on VDD and 48 on VSS, six rows of
+each. The pattern is not symmetric about the die's centre lines, so a mirrored copy moves its feed
+points. In the placed copy's frame, for every i and j that fall inside the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - VDD feed points (um)
+     - VSS feed points (um)
+   * - R0
+     - (20 + 40i, 20 + 40j)
+     - (40 + 40i, 20 + 40j)
+   * - MY
+     - (2.39 + 40i, 20 + 40j)
+     - (22.39 + 40i, 20 + 40j)
+   * - MX
+     - (20 + 40i, 8.26 + 40j)
+     - (40 + 40i, 8.26 + 40j)
+   * - R180
+     - (2.39 + 40i, 8.26 + 40j)
+     - (22.39 + 40i, 8.26 + 40j)
+
+A mirror maps x to 342.39 - x and y to 228.26 - y. In every orientation VSS lies 20 um east of
+VDD, so one chip pattern of feed points can serve both copies if each copy's origin is set to
+match it.
+
+The specification allows a static drop of 2.5% on each rail. The block and the chip's grid form
+two levels whose drops add, so the limit is shared out between them. With ideal sources at the
+feed points the block takes the share below, and the rest is left to the chip's grid from its
+supply to the feed points of each copy, with both copies drawing. The block's figures come from
+the whole sign-off run on commit 829de5c, and the sign-off's ``power`` and ``ir`` checks on
+``build/rel`` (commit 3a76e80) gave the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Left for the chip's grid
+   * - VDD
+     - 1.46% (10.2 mV)
+     - 1.04% (7.3 mV)
+   * - VSS
+     - 1.70% (11.9 mV)
+     - 0.80% (5.6 mV)
+
+The block draws 82.2 mW at TT on the bench's workload, so two copies draw 164.4 mW. The SRAMs
+take 63.9 mW of it, each at 4 mW on top of its Liberty power, so the power and the drop are
+estimates. The worst points lie in the channels between the SRAMs, near x = 100 to 111 um and
+y = 158 to 161 um in R0. The drop is static, and the sign-off judges no dynamic drop and no
+current density.
+
+Clocks
+------
+
+The three clocks are mutually asynchronous, and each copy has its own three clock pins. Balance
+the chip's tree to each pin with the block's insertion delay below. The delay is counted from the
+pin to the register clock pins, without OCV derates, and leaves out the input driver that the
+constraints put on the pin, which the chip's driver replaces. It holds for the slew that driver
+gives at the pin, about 45 ps at SS. The figures come from ``make paths`` on ``build/rel`` ("Memory
+clock branch", section Insertion delay of the routed block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - SS min / mean / max (ps)
+     - TT min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``clk_core``
+     - 909 ps
+     - 234.4 / 248.2 / 257.1
+     - 175.9 / 184.4 / 194.3
+     - 141.4 / 148.6 / 159.5
+   * - ``clk_smp``
+     - 4.882 ns
+     - 152.0 / 157.3 / 159.1
+     - 113.7 / 117.7 / 119.0
+     - 91.3 / 95.6 / 97.0
+   * - ``clk_ring``
+     - 10 ns
+     - 130.6 / 138.1 / 139.7
+     - 97.9 / 103.1 / 104.4
+     - 79.2 / 83.3 / 84.7
+
+The nine SRAMs hang on a branch of their own that leads the ``clk_core`` registers' mean by 93 to
+99 ps at SS, 69 to 75 ps at TT and 55 to 62 ps at FF. That advance is part of the block's timing.
+Balance the chip to the registers' mean, not to the SRAMs.
+
+Timing at the edge
+------------------
+
+Port budgets count from the mean clock arrival at the block's registers, so they hold whatever the
+chip's insertion delay is, as long as the chip times its side against the same mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Budget, max
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - East, in
+     - ``fft_bin_*``, ``fft_out_ready``
+     - 410 ps input delay
+     - 125.0
+     - 20.2
+   * - East, out
+     - ``fft_out_*``
+     - 360 ps output delay
+     - 197.5
+     - 78.4
+   * - West, in
+     - ``fe_smp_*``
+     - 2.2 ns input delay
+     - 2,360.7
+     - 14.5
+   * - West, out
+     - ``fe_corr_*``
+     - 450 ps output delay
+     - 207.2
+     - 48.5
+   * - North, out
+     - ``plc_*``
+     - 400 ps output delay
+     - 194.5
+     - 29.2
+   * - South, in
+     - ``ring_in_*``, ``ring_id``
+     - 4.0 ns input delay
+     - 5,520.3
+     - 17.8
+   * - South, out
+     - ``ring_out_*``
+     - 4.0 ns output delay
+     - 5,536.8
+     - 35.9
+   * - Test, in
+     - ``scan_in``, ``scan_en``, ``scan_mode``
+     - 40% of the chain's clock
+     - 315.2
+     - 9.8
+
+Every minimum delay is 0 ps. The slacks are from the sign-off's timing group on ``build/rel`` where
+its reports hold the path and from ``make paths`` otherwise ("Critical paths of the routed block").
+
+The block keeps a hold margin at its edge. It meets hold at FF by 9.8 ps alone, in both modes
+(sign-off timing group on ``build/rel``, and the whole sign-off on commit 829de5c), because the
+flow repairs hold to 15 ps before routing and pads the routed block to 10 ps. A block's paths read
+a few ps worse inside the chip's flat timing than alone, and the margin covers that, so do not
+spend it at the top. The worst hold path starts at ``scan_in[0]``, so the chip's scan source must
+arrive no earlier than the mean clock arrival at the block's registers. A timer that holds
+``scan_en`` at 0 by case analysis may read the full adders' CI to SN arcs in ``diff_prod`` faster
+than the sign-off does. The flow pads those ends too, and reads at least 10.3 ps with ``scan_en``
+held and free.
+
+Constraints
+-----------
+
+The flow writes the functional mode only, as ``8_final.sdc``. That file has every port budget
+resolved against a named register clock pin (``-reference_pin``), so it stands alone, but in the
+chip those pins need the copy's instance path. For scan shift use ``constraints/ofdm_acq_shift.sdc``
+as it is: every clock at 10 ns, ``scan_en`` and ``scan_mode`` held at 1, and 4.0 ns on every port.
+It finds its reference pins when it is read, through the sign-off's port-budget script
+``/opt/signoff/sdc.tcl``, so read the block's parasitics before it. The functional source,
+``constraints/ofdm_acq_func.sdc``, works the same way.
+
+SRAM timing
+-----------
+
+fakeram7_2048x39 has a typical Liberty view only, which every corner reads. The constraints derate
+those instances by 10%, early and late, so every figure on a path through an SRAM is an estimate:
+the read path (500.5 ps of setup at SS), the SRAM inputs (373.0 ps of setup at SS, 22.1 ps of hold
+at FF) and the memory clock advance. Time them again when a view of the real memory exists.
+
+Register ring and straps
+------------------------
+
+The register ring is a daisy chain on ``clk_ring``, and each copy is one node of it. Feed
+``ring_in_*`` of one copy from ``ring_out_*`` of the other or of any other node. Every word leaves
+``ring_out_*`` three ``clk_ring`` cycles after it arrived, unchanged unless the copy answers it. A
+copy answers the frames whose node id (header bits 11:8) equals its ``ring_id``.
+
+Tie ``ring_id`` (4 bits) to a different value on each copy, and to a value that no other node on
+the ring uses. It is registered at the pin like the ring's data and timed with the ring's budget,
+so tie cells at the chip serve.
+
+Reset and the FFT
+-----------------
+
+Reset the FFT channel that serves a copy with that copy's ``rst_core_n``. The block drops its tag
+of every symbol in flight when its core resets, and the FFT must then drop partial input and
+pending bins and start again at the next ``fft_out_sop``. The FFT returns one contiguous burst of
+N bins for each symbol, in the order that the symbols were sent, with at least 32 core cycles
+between the last bin of one burst and the first bin of the next.
+
+Each reset asserts asynchronously and is released through its own domain's synchronizer, and each
+may be used alone ("Mandrel-ACQ interface", section Clocks and resets). The corrections
+``fe_corr_timing`` and ``fe_corr_phase`` are stable whenever ``fe_corr_toggle`` is stable, so the
+front-end can take them on its own clock after synchronizing the toggle.
 
 Test
 ----
 
-``scan_mode`` at 1 bypasses the block's reset synchronizers, and ``scan_en`` at 1 shifts. The block has sixteen chains:
-0 to 13 on ``clk_core``, 14 on ``clk_smp`` and 15 on ``clk_ring``, none longer than 1,000 flops, all shifted at 10 ns.
-ASAP7's scan flops have an inverted output only, so a chain may deliver the shifted data inverted. The flow writes each
-chain's length and polarity to ``build/ofdm_acq/scan_chains.tsv``.
+``scan_mode`` at 1 bypasses the block's reset synchronizers, and ``scan_en`` at 1 shifts, opens
+every clock gate and holds every SRAM chip enable low. Shift at 10 ns. The chains are stitched by
+location in each layout run and written to ``scan_chains.tsv`` in the results folder, with each
+flop's position and polarity. ASAP7's scan flop (SDFH) has an inverted output only, so every flop
+inverts the bit it passes on, and a chain of odd length delivers its data inverted at ``scan_out``.
+In ``build/rel``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - At ``scan_out``
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk_core``
+     - 756
+     - true
+   * - 1, 3, 5, 7, 9, 11, 13
+     - ``clk_core``
+     - 757
+     - inverted
+   * - 14
+     - ``clk_smp``
+     - 566
+     - true
+   * - 15
+     - ``clk_ring``
+     - 525
+     - inverted
+
+The 16 chains hold 11,682 scan flops. The reset synchronizers' 14 flops are not on a chain.

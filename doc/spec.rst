@@ -243,16 +243,18 @@ The RTL aims at 14.
      - 4.0 ns input and output delay
      - 10,000 - 4,000 - 300 = 5,700 ps
 
-Port flops sit within 30 um of their pins. The clock tree holds the port registers within 45 ps of the mean arrival, so the
-tree is balanced over the whole die and not only locally.
+Port flops are placed by timing and are not held near their pins. In the routed block of run 13 the ``fft_out_*`` flops lie
+140 to 287 um from their pins, the ``plc_*`` flops 170 to 237 um and the ``fe_corr_*`` flops 100 to 128 um, and the east,
+north and west outputs still keep about 195 ps of setup slack at SS. The clock tree holds the port registers within 45 ps of
+the mean arrival, so the tree is balanced over the whole die and not only locally.
 
-The buffer read path is the tightest path through a memory. The SRAM clock-to-output is 218 ps in its Liberty view, 240 ps
+The buffer read path is the longest path out of a memory. The SRAM clock-to-output is 218 ps in its Liberty view, 240 ps
 with the 10% derate. The SRAM clock pins hang on their own branch of the tree, about 100 ps ahead of the registers' mean at
 SS. That advance is buffer delay and scales with the corner, to about 55 ps at FF. Each 4:1 bank mux and its capture flops
 then have about 690 ps, so they lie within about 60 um of the ``rd_out`` pins, at the north end of the channels. At FF the
 advance, with the launching flop's clock-to-output, covers most of the SRAM inputs' 50 ps hold plus 8 ps of uncertainty, and
 the channels leave room for one delay cell per SRAM input. The address and data paths into the SRAMs lose the 100 ps, and
-they are short.
+they are short. In run 13 they are still the tighter side, with 373 ps of setup slack at SS against 500 ps on the read path.
 
 Floorplan
 ---------
@@ -303,7 +305,8 @@ power pins. M6 straps run horizontally. M7 straps run vertically through the chi
 um and VSS at (40 + 40i, 20 + 40j) um from the die's origin, so both rails have feed rows at y = 20 and 60 um inside the logic
 band. M5 straps stop at the keep-out, while M6 and M7 may cross it. With M8 and M9 gone, the M6 and M7 straps take tracks from
 the long buses, so their widths and pitches are set from a static IR run at 2.5% per rail, with 4 mW per SRAM, while leaving
-M6 and M7 tracks for the buses. The block is one level, so the whole 2.5% is its own.
+M6 and M7 tracks for the buses. The block's drop is measured from ideal sources at the feed points. The chip's grid adds
+its own drop above them, so the 2.5% is shared between the two, and the integration notes give the share left to the chip.
 
 Clock tree
 ----------

@@ -57,3 +57,41 @@ Delay cells on memory inputs           25 BUFx2      7 HB2xp67   0              
 
 The run 1 figures come from a separate extraction of its ECO database, since the report did not exist
 yet. The clock pin slew and the port skew are judged by the sign-off's ``clocks`` check.
+
+Insertion delay of the routed block
+-----------------------------------
+
+``make paths`` (``flow/paths.tcl``) measures each clock's tree on the routed block, one corner a
+session, in mode ``func``. The figures below are from ``build/rel`` (commit 3a76e80, ``make paths
+RESULTS=build/rel THREADS=4``), with the flow's SPEF and the LVT and SLVT libraries of each corner
+(``asap7sc7p5t_*_TT_nldm`` for TT).
+
+Each arrival is taken with the OCV derates of the constraints removed, and counted from the input
+of the tree's first buffer at the clock pin. The ``BUFx2`` that the constraints put in front of
+every input takes 21.4 ps (SS), 14.9 ps (TT) and 11.1 ps (FF) to get there on ``clk_core``, and
+the chip's own driver stands in its place. Skew is the spread from the earliest to the latest
+register of the clock, and the advance is the registers' mean less each memory clock pin's arrival.
+
+===========  ======  =========  ===========  ===========  ===========  =========  ===============
+Clock        Corner  Registers  Min (ps)     Mean (ps)    Max (ps)     Skew (ps)  SRAM advance
+===========  ======  =========  ===========  ===========  ===========  =========  ===============
+clk_core     SS      10,597     234.4        248.2        257.1        22.7       93.1 to 98.8
+clk_core     TT      10,597     175.9        184.4        194.3        18.4       68.6 to 75.2
+clk_core     FF      10,597     141.4        148.6        159.5        18.1       55.0 to 62.2
+clk_smp      SS      570        152.0        157.3        159.1        7.2
+clk_smp      TT      570        113.7        117.7        119.0        5.3
+clk_smp      FF      570        91.3         95.6         97.0         5.7
+clk_ring     SS      529        130.6        138.1        139.7        9.1
+clk_ring     TT      529        97.9         103.1        104.4        6.6
+clk_ring     FF      529        79.2         83.3         84.7         5.5
+===========  ======  =========  ===========  ===========  ===========  =========  ===============
+
+The flow's own report (``clock_targets_finish.rpt``) counts late arrivals with the derate from the
+clock port, driver included, so it reads the same SS advance as 97.8 to 103.7 ps, 5% more. The
+advance scales with the corner as the specification expects, from about 95 ps at SS to about 60 ps
+at FF.
+
+The sign-off's ``clocks`` check on the same layout (timing group, ``--only timing``) passed 22 of 22
+items. It counts from the clock port's edge, driver included, midway between early and late
+arrivals under the derates, and gives a ``clk_core`` mean of 263.0 ps at SS, 195.1 ps at TT and
+157.0 ps at FF, a skew of 20.6 ps and port registers within 9.1 ps of the mean.

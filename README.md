@@ -39,7 +39,7 @@ Every figure below comes from that whole run (`runs/signoff.rst`, run so-9 in `r
 | Gate-level simulation | every run on the synthesized and the final netlist, from three random starts and from all ones (24 of 24) | met |
 
 What is open, though no sign-off check fails on it: seven mutants of the draw survive within the bars, each traced to
-no visible effect at the ports (`runs/mutants.rst`); the hand-off Liberty views and abstract have not been read by a top-level run; and the SRAM timing
+no visible effect at the ports (`runs/mutants.rst`); the hand-off Liberty views and abstract have not been read by a top-level run, though `make views-check` compares them with the routed block (`runs/handoff_views.rst`); and the SRAM timing
 is an estimate from a typical-only view (`doc/integration.rst`).
 
 ## RTL freeze
@@ -61,8 +61,11 @@ target check. Other targets:
 | Target | What it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place_gpl`, `place`, `cts`, `groute`, `route`, `eco`, `finish` | The flow, stage by stage; each stage writes an `.odb` and a `.def` under `build/ofdm_acq/` and reruns only when its inputs change |
-| `make finish` | Routed block with GDS, abstract LEF, netlist, SPEF and SDC |
+| `make finish` | Routed block with GDS, netlist, SPEF and SDC, then the views for the chip (`make views`) |
+| `make views-check` | Compares each corner's timing model with the routed block's own timing, and checks the abstract as the chip reads it |
+| `make views-update` | Copies the built abstract and Liberty views into `views/`, to be committed with a change that moves them |
 | `make signoff` | Rebuilds the block from the checkout to GDS, runs the whole sign-off and the project's own checks |
+| `make paths RESULTS=FOLDER` | Worst paths of the routed block by kind (registers, SRAMs, each port interface, shift, hold) and each clock's insertion delay at SS, TT and FF, under `PATHS_DIR` |
 | `make -f scripts/checks.mk scan-sim` | Shifts a pattern through every scan chain of the final netlist |
 | `make -f scripts/checks.mk four-state` | Four-state run: no control output unknown after reset |
 | `python3 model/gen_cases.py` | Regenerates the testbench's cases in `tests/cases/` from the reference model (`--check` tests the model itself) |
