@@ -65,8 +65,10 @@ their bars, so a change that moves the draw can drop them below.
 
 To keep the twelve runs near 36 s together, some coverage moved or went: ``cp1024_4k`` no longer detects the PLC after its
 8K to 4K change, ``cfg_during_run`` no longer checks corrections, ``rst_smp`` and ``rst_ring`` reset right after the lock
-rather than while tracking, and ``stalls`` has no detection. Every review row keeps a run. A lost preamble symbol that is bad,
-and therefore not counted as a miss (second review, case S6), is in no run yet.
+rather than while tracking, and ``stalls`` has no detection. Every review row keeps a run. These checks now run at full
+length in the sign-off's extra bench (``cp1024_4k_full``, ``cfg_during_run_full``, ``stalls_full``, ``rst_smp_track`` and
+``rst_ring_track``), beside a reset of each domain in timing search, ``rst_core_track``, and three runs of second review
+case S6, in which a lost preamble symbol is not counted. The run record "Full-length tests in the extra bench" lists them.
 
 Draw of the frozen RTL
 ----------------------
@@ -87,7 +89,8 @@ its effect on the ports was traced from the interface document.
      - Seen at the ports: with a sample written in the cycle of the lock, every later forward starts
        one sample late. No run wrote a sample in that cycle. Now caught: each run with a forward start
        check pauses the samples for its own number of ``clk_smp`` cycles before sample 64, so the lock
-       falls at different phases, and five runs fail on the mutant.
+       falls at different phases, and five runs fail on the mutant. ``lock_sweep`` in the extra bench
+       catches it whatever the phase (below).
    * - 100
      - ``mid_valid`` of the buffer loses its reset
      - Seen only with a core reset of one clock edge, which only the scan bypass allows, since the
@@ -118,12 +121,50 @@ its effect on the ports was traced from the interface document.
      - The score gate ignores ``bin_busy``
      - Not visible: the gate still opens two cycles before the first bin reaches the score path.
 
-The catch of mutant 6 depends on where the lock falls against the sample clock, and the pauses were
-chosen by running the mutant. A later change of the writer's or the correlator's timing can move
-the lock so that no run catches it, without any run failing.
-
 With these checks, ``signoff run signoff/ofdm_acq.toml --only bench,coverage,mutants,gatesim -j 8``
 on the layout of the whole run gave 27 of 30 overall and 16 of 20 in control logic, the seven
 survivors being those found not visible above. Coverage stayed at 98.2% of lines and 97.5% of
 branches, and all 24 gate-level items passed.
 
+Survivor 6 and the phase of the lock
+------------------------------------
+
+In the main runs the catch of mutant 6 depends on where the lock falls against the sample clock, and
+the pauses were chosen by running the mutant. The extra bench's ``lock_sweep`` run takes the sample
+clock out of it. The lock comes a fixed number of core cycles after the writer issues W, the last
+sample of the first window. The run holds ``clk_core`` low while samples W to W + 2 enter the sample
+FIFO and lets it run again, so that W issues a fixed number of core edges after the restart, give or
+take the one cycle that the bank slot can cost. After a set number of core edges it holds ``clk_core``
+again and puts W + 3 into the FIFO. One lock is taken for each edge count from 18 to 27, and each
+attempt checks the forward start of symbol 0 (s + F = 8,794, after the lock), then clears ``RUN``.
+Depending on the bank slot, the attempts with 22 to 24 edges commit W + 3 in the lock cycle.
+
+In RTL builds a monitor bound into the buffer counts the lock cycles with a commit, and the run fails
+if no attempt had one. A later change of the lock latency that moves the hit out of the sweep then
+fails the run instead of losing the catch in silence. Netlist builds have no such monitor, and the
+catch does not need it. The monitor's check was seen to fail on a copy of the RTL whose sequencer takes
+the lock six core cycles late (six registers on ``lock_valid`` in ``acq_seq``). Every forward start
+still passed, and the run ended with::
+
+   [   539.261 us] MISMATCH lock sweep: no attempt committed a sample in the lock cycle
+
+``arm_commit`` was stuck at 0 by hand in a copy of the RTL (``arm_commit <= 1'b0``). ``lock_sweep``
+then failed with each pause of 0 to 11 ``clk_smp`` cycles before sample 64 (``+smp_pause=N``), each
+time in the one to three attempts that committed a sample in the lock cycle::
+
+   [   314.675 us] MISMATCH forward of symbol 0 not started 500 core cycles after sample 8794 (its s + F)
+
+On the unchanged RTL the same twelve pauses passed, with one or two lock-cycle commits each. Of the
+other 24 runs, ``workload``, ``cp192_4k``, ``cp1024_4k``, ``offset_frame2``, ``stalls`` and
+``rst_core_track`` failed on the mutant and the rest passed.
+
+``signoff run signoff/ofdm_acq.toml --only mutants -j 4`` with both benches then gave the same draw
+and result as before, in 1,858 s on a shared machine::
+
+   PASS  mutants      2 of 2 items passed, 1858 s
+           all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+           control pass 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+
+The seven survivors are those found not visible above. Mutant 6 was caught there by ``stalls``, the
+first run to fail, and ``lock_sweep`` alone, run on that check's mutated netlist with
+``+signoff_mutant=6``, failed in the same two attempts as on the copy of the RTL.

@@ -83,12 +83,16 @@ sources.VSS = [
   ["M7", 40.0, 220.0], ["M7", 80.0, 220.0], ["M7", 120.0, 220.0], ["M7", 160.0, 220.0], ["M7", 200.0, 220.0], ["M7", 240.0, 220.0], ["M7", 280.0, 220.0], ["M7", 320.0, 220.0],
 ]
 
-# The two runs of design review row S6 (a frame with a bad preamble symbol is not counted), which the
-# main bench's twelve runs and 40 s leave no room for
+# Runs that the main bench's twelve runs and 40 s leave no room for: the three of design review row S6 (a
+# frame with a bad preamble symbol is not counted), cp1024_4k, cfg_during_run and stalls at full length, each
+# reset alone in timing search and while tracking, and the lock sweep for a sample in the lock cycle
 [[extra_bench]]
 top = "ofdm_acq_tb"
 files = ["tb/ofdm_acq_tb.sv"]
-plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit"]
+plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit", "+test=bad_preamble_late", "+test=cp1024_4k_full",
+            "+test=cfg_during_run_full", "+test=stalls_full", "+test=rst_smp_search", "+test=rst_ring_search",
+            "+test=rst_core_search", "+test=rst_smp_track", "+test=rst_ring_track", "+test=rst_core_track",
+            "+test=lock_sweep"]
 
 # The chip's abstract and timing models, committed under views/ and written again by make views
 [[rebuilt]]
