@@ -148,8 +148,9 @@ Second review
        returns to timing search with ``LOSS_OF_LOCK`` set. ``bad_preamble``: with ``LOSS_COUNT`` = 2, a miss, then a frame
        whose row 4 symbol is lost to an overrun, then a second miss, and the lock is lost only at the second miss.
        ``bad_preamble_hit``: the same with the preamble sent in the middle frame and its row 1 symbol lost, which gives no
-       report and keeps the miss count. Both run in the sign-off's extra bench. A frame with its preamble present and a
-       later row lost is in no run.
+       report and keeps the miss count. ``bad_preamble_late``: two frames with their preamble present and a later row lost
+       (row 5, then row 8), between two misses, give no report and keep the miss count. All three run in the sign-off's
+       extra bench.
 
 Changes after the plan
 ----------------------

@@ -129,7 +129,8 @@ Bin pipeline
 ------------
 
 The bin index that closes each window is a fixed delay of the FFT, so bin-in to lane update must be at most 8 core cycles.
-The pipeline uses 7 register stages, leaving one spare.
+The pipeline uses 7 register stages, leaving one spare. The testbench holds the pipeline to exactly 7 stages, so a change
+that spends the spare stage must change that check with it.
 
 .. list-table::
    :header-rows: 1
