@@ -139,7 +139,7 @@ again and puts W + 3 into the FIFO. One lock is taken for each edge count from 1
 attempt checks the forward start of symbol 0 (s + F = 8,794, after the lock), then clears ``RUN``.
 Depending on the bank slot, the attempts with 22 to 24 edges commit W + 3 in the lock cycle.
 
-In RTL builds a monitor bound into the buffer counts the lock cycles with a commit, and the run fails
+In RTL builds of the extra bench a monitor bound into the buffer (``tb/ofdm_acq_probes.sv``) counts the lock cycles with a commit, and the run fails
 if no attempt had one. A later change of the lock latency that moves the hit out of the sweep then
 fails the run instead of losing the catch in silence. Netlist builds have no such monitor, and the
 catch does not need it. The monitor's check was seen to fail on a copy of the RTL whose sequencer takes

@@ -88,7 +88,7 @@ sources.VSS = [
 # reset alone in timing search and while tracking, and the lock sweep for a sample in the lock cycle
 [[extra_bench]]
 top = "ofdm_acq_tb"
-files = ["tb/ofdm_acq_tb.sv"]
+files = ["tb/ofdm_acq_tb.sv", "tb/ofdm_acq_probes.sv"]
 plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit", "+test=bad_preamble_late", "+test=cp1024_4k_full",
             "+test=cfg_during_run_full", "+test=stalls_full", "+test=rst_smp_search", "+test=rst_ring_search",
             "+test=rst_core_search", "+test=rst_smp_track", "+test=rst_ring_track", "+test=rst_core_track",
