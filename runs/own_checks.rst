@@ -1,9 +1,10 @@
-Project's own checks on the latest layout
-=========================================
+Project's own checks on the release layout
+==========================================
 
-Run by ``make signoff`` on a clean checkout of commit 829de5c, on the routed block of that checkout
-(layout of run 13, LANES = 8), after the whole sign-off run. Each block below is the end of the
-check's output.
+Run by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 2b4b28c, on the routed
+block of that checkout (layout of run 13, LANES = 8), after the release sign-off run. Each block
+below is the end of the check's output. The first release run, on commit 6fac893, gave the same
+lines.
 
 Floorplan and scan targets
 --------------------------
@@ -66,6 +67,31 @@ SLVT share
 
   PASS slvt: 3013 of 57391 cells, 5.25% (at most 28%)
   1 passed, 0 failed
+
+Hand-off views
+--------------
+
+``make views-check``: each corner's model against the routed block's own timing, then the abstract
+(the per-group lines are left out)::
+
+  PASS slow/tolerance: largest difference +0.62 ps, late of plc_bin[1] fall at 40 ps, 1 fF (tolerance 1.0 ps)
+  PASS fast/tolerance: largest difference +0.49 ps, late of fft_out_i[7] rise at 40 ps, 1 fF (tolerance 1.0 ps)
+  PASS typical/tolerance: largest difference +0.69 ps, late of plc_bin[1] fall at 40 ps, 1 fF (tolerance 1.0 ps)
+  PASS abstract/read: 1 reader messages on build/ofdm_acq/views/ofdm_acq.lef, 0 warnings or errors
+  PASS abstract/shapes_read: 296 shapes in the file, 296 read
+  PASS abstract/layers: layers M1, M2, M3, M4, M5, M6, M7, none above M7
+  PASS abstract/size: ofdm_acq class BLOCK, 342.390 x 228.260 um, die 342.390 x 228.260 um
+  PASS abstract/ports: 267 signal pins, 267 Liberty pins
+  PASS abstract/pins: 267 pins, east 81, north 42, south 76, west 68
+  PASS abstract/supplies: VDD on M7, VSS on M7
+  PASS abstract/obstruction_M1: 2 rectangles, 0.000 um2 free outside the keep-out, 0.000 um2 blocked inside it
+  PASS abstract/obstruction_M2: 2 rectangles, 0.000 um2 free outside the keep-out, 0.000 um2 blocked inside it
+  PASS abstract/obstruction_M3: 2 rectangles, 0.000 um2 free outside the keep-out, 0.000 um2 blocked inside it
+  PASS abstract/obstruction_M4: 2 rectangles, 0.000 um2 free outside the keep-out, 0.000 um2 blocked inside it
+  PASS abstract/obstruction_M5: 2 rectangles, 0.000 um2 free outside the keep-out, 0.000 um2 blocked inside it
+  PASS abstract/obstruction_M6: 1 rectangles, 0.000 um2 of the die free
+  PASS abstract/obstruction_M7: 1 rectangles, 0.000 um2 of the die free
+  views_check: 29 checks, 0 failed
 
 Scan shift simulation
 ---------------------

@@ -24,3 +24,10 @@ so-x,build/signoff/ofdm_acq,"unplanned whole sign-off of build/pd12 started by a
 so-7,build/signoff/ofdm_acq (clean checkout),"whole sign-off by make signoff on a clean checkout of commit e85d6b7, layout of run 13",signoff,51.3,,9.8,0,0,9113.7,57391,5.25,"SIGNOFF PASS, 28 passed, 6 not applicable; IR 1.46% and 1.70%"
 so-8,build/so_tb2,"bench, coverage, mutants and gate-level runs with the checks for survivors 6 and 100, layout of run 13",signoff,,,,,,,,,"PASS 4 of 4; mutants 27 of 30 and 16 of 20"
 so-9,build/signoff/ofdm_acq (clean checkout),"whole sign-off by make signoff on a clean checkout of commit 829de5c, layout of run 13",signoff,51.3,,9.8,0,0,9113.7,57391,5.25,"SIGNOFF PASS, 28 passed, 6 not applicable; mutants 27 of 30 and 16 of 20; own checks pass"
+14,build/rel,"flow of run 13 rebuilt from commit 3a76e80 for the DRC seeds, the path report and the views",finish,45.6,0.0,10.3,0,0,9113.7,57391,5.2,"same figures as run 13 at every stage"
+so-d1,build/drc_s1,"drc alone with --seed 1, layout of run 14",signoff,,,,,0,,,,"PASS 3 of 3; 161 windows, 64 new beside the release draw"
+so-d2,build/drc_s2,"drc alone with --seed 2, layout of run 14",signoff,,,,,0,,,,"PASS 3 of 3; 161 windows, 35 new"
+so-d3,build/drc_s3,"drc alone with --seed 3, layout of run 14",signoff,,,,,0,,,,"PASS 3 of 3; 161 windows, 29 new"
+so-d4,build/drc_s4,"drc alone with --seed 4, layout of run 14",signoff,,,,,0,,,,"PASS 3 of 3; 161 windows, 24 new; 313 distinct windows over five runs"
+so-10,build/so_release (clean checkout),"release run by make signoff SIGNOFF_FLAGS=--release on commit 6fac893, layout of run 13",signoff,51.3,,9.8,0,0,9113.7,57391,5.25,"SIGNOFF FAIL: design item bench/inside (probes bound inside the design); 29 passed; own checks pass"
+so-11,build/so_release (clean checkout),"release run by make signoff SIGNOFF_FLAGS=--release on commit 2b4b28c, layout of run 13",signoff,51.3,,9.8,0,0,9113.7,57391,5.25,"SIGNOFF PASS, 30 passed, 4 not applicable; mutants 27 of 30 and 16 of 20 and coverage 98.2% / 97.5% on the main bench; own checks pass"

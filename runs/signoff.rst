@@ -1,6 +1,59 @@
 Sign-off of the routed block
 ============================
 
+Release run on commit 2b4b28c
+-----------------------------
+
+Release 1.0 was signed off on a clean checkout of commit 2b4b28c, with an empty build folder, by::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/so_release THREADS=8
+
+The flow rebuilt the layout of run 13 exactly (the same figures at every stage). The whole target
+took 109 minutes on 8 cores, with other runs beside it, and the sign-off, under the release bars,
+gave::
+
+  SIGNOFF PASS ofdm_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+At a release the extra bench does not count, so coverage and mutants are those of the main bench
+alone, and the record check compares the run's main figures with ``runs/signoff.csv``, which they
+matched. The project's own checks passed in the same run (``runs/own_checks.rst``).
+``runs/signoff_excerpt.txt`` holds the summary and ``runs/timing_excerpt.txt`` the worst paths.
+
+=========================  ==================================================================
+Figure                     Value
+=========================  ==================================================================
+Setup slack                51.3 ps at SS (``u_pilot_track.wide_a[0]`` to ``wide_digit[2][19]``)
+Hold slack                 9.8 ps at FF (``scan_in[0]`` to a scan input in ``u_pilot_track``)
+Static IR drop             VDD 1.46%, VSS 1.70%, at 82.2 mW (TT, workload run)
+Cell area                  9,113.7 um2, 57,391 cells
+Wire length                325,235 um
+Port register skew         at most 9.1 ps from the mean arrival (``clk_core``, SS)
+Gate-level runs            24 of 24 items
+Mutants (main bench)       27 of 30 overall, 16 of 20 in control logic
+Coverage (main bench)      98.2% of lines, 97.5% of branches
+Committed views            4 of 4 equal to the rebuilt ones (``rebuilt``)
+Outline goal               die area 78,153.9 um2 (goal 78,100 to 78,200)
+=========================  ==================================================================
+
+The DRC check drew the same 161 of 805 windows as earlier runs. Four more runs with ``--seed`` 1 to
+4 checked 313 distinct windows in all, with no judged marker (``runs/drc_windows.rst``).
+
+Release run on commit 6fac893
+-----------------------------
+
+The first release run, on a clean checkout of commit 6fac893 with the same command, failed one
+item::
+
+  FAIL  design       13 of 14 items passed, 108 s
+  SIGNOFF FAIL ofdm_acq (not signed off): 29 passed; failed: design; not applicable: frozen, antenna, levels, faults
+
+The item was ``bench/inside``: the main testbench may not reach inside the design, and the new bin
+pipeline check and the lock sweep's monitor were bound into ``plc_search`` and ``smp_buffer`` from
+the testbench file. Earlier whole runs had no such probe. Commit 2b4b28c moved both into
+``tb/ofdm_acq_probes.sv``, which only the extra bench compiles. The design check then passed 14 of
+14, and every run of both benches passed (``--only bench,coverage``). Every other check of the
+failed run passed with the figures above, and its own checks passed too.
+
 Whole run on commit 829de5c
 ---------------------------
 
