@@ -4,8 +4,9 @@ Integration notes
 The chip places two copies of the hard block ``ofdm_acq``, one for each OFDM channel. Each copy is
 a flat, routed block on ASAP7 with the M1-M7 stack, 342.39 x 228.26 um, with nine SRAMs in a row
 along its north edge and its logic in a band along the south edge. This guide gives what you need
-to place, feed, clock, time and test a copy. The figures come from the routed block in
-``build/rel`` (commit 3a76e80) unless a table names another run.
+to place, feed, clock, time and test a copy. This is release 1.0 (commit 2b4b28c). The figures
+come from the routed block in ``build/rel`` (run 14, commit 3a76e80) unless a table names another
+run. Its layout is that of run 13, which the release run built again with the same figures.
 
 Views
 -----
