@@ -69,7 +69,7 @@ Not checked for this release:
 Open weaknesses, none of which fails a check: seven mutants of the draw survive within the bars, each traced to no
 visible effect at the ports (`runs/mutants.rst`). The bin pipeline check and the lock sweep's monitor run in the extra
 bench only, because they look inside the design. With the extra bench, the mutants check in CI takes about twice as
-long as before. A dry run (`make -n signoff`) starts the sign-off, because its recipe calls make.
+long as before, and CI took 25 minutes on commit 1364af6 against an aim of 20. A dry run (`make -n signoff`) starts the sign-off, because its recipe calls make.
 
 ## RTL freeze
 
