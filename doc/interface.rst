@@ -258,6 +258,14 @@ A PLC frame before detection is ``PLC_FRAME`` received symbols from the start of
 detection and no false hit, h0 steps by the number of lanes. Once h0 reaches G, every offset has been tried, and the
 sequencer returns to timing search.
 
+From release 1.1, this return sets the sticky status bit ``SEARCH_EXHAUSTED``. Only the end of the offsets sets it. A
+return to timing search or to idle for any other reason (a loss of lock, ``RUN`` cleared, a sample-domain reset, a core
+reset, or a new configuration, which the core can only take while idle) leaves it as it was. Where one of these falls in
+the same core cycle as the end of the last offset's frame, it decides the next state and the bit is not set: a
+synchronized ``RUN`` low sends the sequencer to idle, a synchronized ``rst_smp_n`` restarts timing search as a sample reset,
+and a core reset resets the sequencer and drops the event. A loss of lock cannot coincide with it, since it happens only
+while tracking.
+
 After the first detection the block is locked. h0 stays where it is. Symbols f ``PLC_FRAME`` + t after the row 1 symbol, with
 t = 0 to 7, carry rows 1 to 8, and each frame's preamble is scored at those symbols. A frame whose best sum reaches
 ``SUM_THRESH`` gives a ``plc_valid`` report and clears the miss count. A frame that falls short is a miss. A frame in which
@@ -395,8 +403,8 @@ unchanged.
      - ro
      -
      - bit 0 ``CFG_PENDING``, 1 ``CFG_VALID``, 2 ``TIMING_LOCK``, 3 ``PLC_LOCK``, 4 ``TRACKING``, 5 ``OVERRUN``,
-       6 ``LOSS_OF_LOCK``, 7 ``SMP_DROP``, 8 ``TAG_EMPTY`` (5 to 8 sticky), 11:9 sequencer state (0 idle, 1 timing search,
-       2 PLC search, 3 tracking)
+       6 ``LOSS_OF_LOCK``, 7 ``SMP_DROP``, 8 ``TAG_EMPTY``, 10:9 sequencer state (0 idle, 1 timing search, 2 PLC
+       search, 3 tracking), 12 ``SEARCH_EXHAUSTED`` (from release 1.1). Bits 5 to 8 and 12 are sticky. Other bits read 0.
    * - 0x21
      - ``PLC_POS``
      - ro
@@ -411,15 +419,18 @@ unchanged.
      - ``STICKY_CLEAR``
      - wo
      -
-     - writing 1 to a bit clears that sticky bit of ``STATUS``
+     - writing 1 to bit 5, 6, 7, 8 or 12 clears that sticky bit of ``STATUS``
    * - 0x3F
      - ``ID``
      - ro
-     - 0xAC01
-     -
+     - 0xAC02
+     - 0xAC01 in release 1.0
 
-Status bits cross from the core through synchronizers, so ``STATUS`` follows the core a few ring cycles late. A sticky event
-that arrives in the same ring cycle as a ``STICKY_CLEAR`` write of its bit stays set.
+Status bits cross from the core through synchronizers, so ``STATUS`` follows the core a few ring cycles late. The sticky
+events, ``SEARCH_EXHAUSTED`` among them, are collected in the core between snapshots and reach the ring node together on
+the snapshot handshake, so an event is never lost between snapshots. A sticky event that arrives in the same ring cycle
+as a ``STICKY_CLEAR`` write of its bit stays set. The sticky bits reset with ``rst_ring_n`` only. An event still
+collected in the core when ``rst_core_n`` asserts is lost.
 
 Configuration
 -------------
