@@ -238,12 +238,13 @@ views-check: views $(foreach corner,$(CORNERS_VIEWS),$(VIEWS_CHECK)/$(corner)_fl
 	  --lef $(VIEWS_LEF) --read $(VIEWS_CHECK)/abstract.tsv --def $(RESULTS)/8_final.def
 
 # Sign-off: the flow to GDS and views from this checkout, every check of the sign-off configuration in
-# both modes, then the project's own checks of the routed block
+# both modes, then the project's own checks of the routed block; then the same for the ECO layout of
+# release 1.1 (eco/eco.mk)
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-signoff: finish
+signoff: finish eco
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  || { echo "== signoff: the sign-off run failed"; failed=1; }; \
@@ -252,6 +253,7 @@ signoff: finish
 	$(MAKE) --no-print-directory -f scripts/checks.mk scan-sim four-state \
 	  SCAN_SIM_NETLIST=$(RESULTS)/8_final.v SCAN_SIM_CHAINS=$(RESULTS)/scan_chains.tsv \
 	  || { echo "== signoff: the scan shift or four-state run failed"; failed=1; }; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "== signoff: the sign-off of the ECO layout failed"; failed=1; }; \
 	test $$failed -eq 0
 
 # CI: synthesis through global placement, then equivalence of that netlist with the RTL
@@ -309,3 +311,4 @@ paths:
 
 # checks on every landing (kept beside the constraints)
 -include ci.mk
+include eco/eco.mk
