@@ -2,11 +2,11 @@
 
 SIGNOFF_CONFIG := signoff/ofdm_acq.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-flow ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-eco ci-flow ci-early ci-floorplan
 RESULTS ?= build/ofdm_acq
 PLACED_DEF := $(RESULTS)/3_1_gpl.def
 
-.PHONY: ci ci-signoff ci-early ci-floorplan checks-final
+.PHONY: ci ci-signoff ci-eco ci-early ci-floorplan checks-final
 
 # Run every step, even after a failure, and count them
 ci:
@@ -25,6 +25,10 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff_ci -j $(THREADS)
+
+# the ECO of release 1.1: its patches applied to a copy, then its configuration's lock, design and bench
+ci-eco: eco-src
+	signoff run signoff/ofdm_acq_eco.toml --only lock,design,bench --out build/signoff_ci_eco -j $(THREADS)
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early -j $(THREADS)
