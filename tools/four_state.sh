@@ -1,8 +1,9 @@
 #!/bin/bash
 # Four-state reset check in poppy
 
-usage="usage: tools/four_state.sh [--rtl-dir DIR] [--out DIR] [--lanes N] [--seed N] [--threads N]"
+usage="usage: tools/four_state.sh [--rtl-dir DIR] [--tb-dir DIR] [--out DIR] [--lanes N] [--seed N] [--threads N]"
 rtl_dir=rtl
+tb_dir=tb
 out=build/four_state/run
 lanes=8
 seed=1
@@ -10,6 +11,7 @@ threads=3
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl-dir) rtl_dir=$2; shift 2 ;;
+    --tb-dir) tb_dir=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --lanes) lanes=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
@@ -40,8 +42,8 @@ missing=""
 for tool in poppy python3; do
   command -v $tool > /dev/null || missing="$missing $tool"
 done
-for file in design.json tb/four_state_tb.sv tb/models/fakeram7_2048x39.v tb/models/ICGx2_ASAP7_75t_L.v \
-            tb/models/AO22x1_ASAP7_75t_L.v; do
+for file in design.json $tb_dir/four_state_tb.sv $tb_dir/models/fakeram7_2048x39.v $tb_dir/models/ICGx2_ASAP7_75t_L.v \
+            $tb_dir/models/AO22x1_ASAP7_75t_L.v; do
   [ -f "$file" ] || missing="$missing $file"
 done
 if [ -n "$missing" ]; then
@@ -52,13 +54,13 @@ fi
 # list the design's files, with rtl/ taken from the folder given
 mkdir -p "$out"
 files="$out/files.f"
-if ! python3 - "$rtl_dir" "$files" 2>&1 <<'EOF'
+if ! python3 - "$rtl_dir" "$files" "$tb_dir" 2>&1 <<'EOF'
 import json, os, sys
-rtl_dir, listing = sys.argv[1], sys.argv[2]
+rtl_dir, listing, tb_dir = sys.argv[1], sys.argv[2], sys.argv[3]
 design = json.load(open("design.json"))
 paths = [os.path.join(rtl_dir, name[len("rtl/"):]) if name.startswith("rtl/") else name for name in design["files"]]
-paths += ["tb/models/fakeram7_2048x39.v", "tb/models/ICGx2_ASAP7_75t_L.v", "tb/models/AO22x1_ASAP7_75t_L.v",
-          "tb/four_state_tb.sv"]
+paths += [os.path.join(tb_dir, name) for name in ["models/fakeram7_2048x39.v", "models/ICGx2_ASAP7_75t_L.v",
+                                                  "models/AO22x1_ASAP7_75t_L.v", "four_state_tb.sv"]]
 missing = [path for path in paths if not os.path.isfile(path)]
 if missing:
     sys.exit("missing: " + " ".join(missing))
