@@ -191,3 +191,73 @@ The first review also checked these and found them sound: macro orientations aga
 correlator accesses within 5.37 cycles up to a CP of 1,024, the outline and macro positions, pin counts per edge, the port
 budgets, the seven-stage bin pipeline, the accumulator's depth, and one set of scan chains per clock. The even and odd score
 memories work only if the score read-modify-write has an odd read-to-write latency, which the specification requires.
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds ``SEARCH_EXHAUSTED`` and a new ``ID`` to the frozen design, as a patch and an ECO on the routed layout.
+The rows give the failing cases that the change could bring and the test or run that covers each. Runs marked as extra
+are in the ECO configuration's extra bench, and the main runs check bits 12 to 15 of ``STATUS`` in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The search runs out of offsets while a status snapshot is in flight. If the event only showed in the snapshot of
+       its own cycle, it was lost and firmware saw no reason for the return to timing search.
+     - serious
+     - The event is collected with the other sticky events between snapshots and crosses on the same handshake.
+     - ``exhausted`` (extra): a search with no preamble through every offset, with ``STATUS`` read after each
+       symbol, sets the bit only once the last offsets' frame has ended, and it reads back through the ring.
+   * - E2
+     - Any return to timing search set the bit, so a loss of lock, a sample reset or a core reset in PLC search read
+       as an exhausted search.
+     - serious
+     - Only the sequencer's exit from PLC search on the exhausted flag sets it, and a synchronized sample reset in the
+       same cycle wins. ``RUN`` low goes to idle before the case is decoded.
+     - ``false_hit`` (detection, then loss of lock), ``bad_preamble`` (loss of lock), ``rst_smp`` and ``rst_core``,
+       each with bit 12 clear;
+       ``plc_search_run_cleared`` and ``plc_search_rst_core`` (extra), ``RUN`` cleared and a core reset in the last
+       offsets' frame.
+   * - E3
+     - A ``STICKY_CLEAR`` of bit 12 in the ring cycle that brings a new event cleared the event with it.
+     - moderate
+     - Set wins over clear in the ring node, for bit 12 as for bits 5 to 8.
+     - ``exhausted_same_cycle`` (extra): the clear lands in the snapshot's own ring cycle, and the bit stays set.
+   * - E4
+     - Firmware could not tell release 1.1 from release 1.0.
+     - moderate
+     - ``ID`` reads 0xAC02.
+     - ``ring_access`` and every extra run read ``ID``.
+   * - E5
+     - A core or sample reset cleared the bit, or a ring reset left it set, so firmware lost the event or saw a stale one.
+     - minor
+     - The bit resets with the other sticky bits, on ``rst_ring_n`` only.
+     - ``exhausted`` (kept through ``rst_smp_n`` and ``rst_core_n``) and ``exhausted_same_cycle`` (cleared by
+       ``rst_ring_n``), both extra.
+   * - E6
+     - A new register left off the scan chains, on the wrong clock branch, or with a short scan path that misses hold.
+     - moderate
+     - Each new flop is a scan flop in the nearest chain of its own clock, clocked from the nearest leaf buffer of its
+       branch, and its ends are padded on extracted wires.
+     - The ECO layout's floorplan and scan check with the new chain file, the scan shift simulation of its netlist,
+       and the sign-off's ``crossings``, ``clocks`` and ``slack`` checks.
+   * - E7
+     - An ECO that copies the wrong cones, or misses a changed register, gives a layout that no longer matches the
+       patched RTL.
+     - serious
+     - The changed endpoints come from a comparison of both synthesized netlists, and the ECO netlist must equal the
+       patched RTL synthesized again.
+     - The sign-off's ``equiv`` and ``rtl`` checks in the ECO configuration, and gate-level runs of the bench on it.
+   * - E8
+     - The ECO moves or resizes released cells, or disturbs the clock tree beyond the new flops.
+     - moderate
+     - Released cells stay locked while the new ones are legalized, and only nets whose pins changed lose their wires.
+     - The ``frozen`` check against release 1.0's final layout, with goals on the cells moved, resized and added and the
+       nets routed again (``runs/eco_release_1_1.rst``).

@@ -31,3 +31,7 @@ so-d3,build/drc_s3,"drc alone with --seed 3, layout of run 14",signoff,,,,,0,,,,
 so-d4,build/drc_s4,"drc alone with --seed 4, layout of run 14",signoff,,,,,0,,,,"PASS 3 of 3; 161 windows, 24 new; 313 distinct windows over five runs"
 so-10,build/so_release (clean checkout),"release run by make signoff SIGNOFF_FLAGS=--release on commit 6fac893, layout of run 13",signoff,51.3,,9.8,0,0,9113.7,57391,5.25,"SIGNOFF FAIL: design item bench/inside (probes bound inside the design); 29 passed; own checks pass"
 so-11,build/so_release (clean checkout),"release run by make signoff SIGNOFF_FLAGS=--release on commit 2b4b28c, layout of run 13",signoff,51.3,,9.8,0,0,9113.7,57391,5.25,"SIGNOFF PASS, 30 passed, 4 not applicable; mutants 27 of 30 and 16 of 20 and coverage 98.2% / 97.5% on the main bench; own checks pass"
+15,build/ofdm_acq_eco,"functional ECO of release 1.1 by make eco on the final database of run 13: 142 cone cells and 4 scan flops added, 38 cells swept, 8 hold pads",eco,51.3,0.0,9.8,0,0,,57507,5.24,"router 0 violations; 295 nets routed again by the ECO, 348 with changed wiring; largest legalization move 1.7 um"
+so-e1,build/so_eco_a,"ECO configuration on the first build of run 15 (hold pads to 10 ps), all checks but bench, coverage, mutants, drc and lvs",signoff,51.3,,9.1,,,,57505,,"all run checks pass but goals (bench figure missing); worst hold u_acq_regs.event_acc[4]/SI +9.1 ps; IR 1.70%; 82.19 mW"
+so-e2,build/so_eco_b,"ECO configuration on run 15 (hold pads to 12 ps): frozen, slack, rebuilt, equiv, rtl, clocks, routing, ir",signoff,51.3,,9.8,,,,57507,,"PASS 8 of 8; hold at SS +21.9 ps; shift setup +5.35 ns"
+so-e3,"build/so_eco_tb, build/so_eco_mut","ECO configuration's design, bench, coverage and mutants on the patched RTL and bench",signoff,,,,,,,,,"PASS; bench 12 of 12; coverage 98.46% / 97.87%; mutants 27 of 30 and 16 of 20, no mutant drawn in the new logic"

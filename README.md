@@ -81,9 +81,10 @@ RTL, and `flow/floorplan.tcl` holds it fixed.
 
 The test command, which CI runs through `.ci/run`, is:
 
-    make ci
+    make ci THREADS=12
 
-It runs the sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with the
+It runs the sign-off's lock, design, bench, coverage and mutants checks; applies the release 1.1 patches to a copy under
+`build/eco_src/` and runs the ECO configuration's lock, design and bench checks on it; then the flow through global placement with the
 equivalence check of that netlist against the RTL, the early sign-off on the placed layout, and the floorplan and scan
 target check. Other targets:
 
