@@ -35,3 +35,4 @@ so-11,build/so_release (clean checkout),"release run by make signoff SIGNOFF_FLA
 so-e1,build/so_eco_a,"ECO configuration on the first build of run 15 (hold pads to 10 ps), all checks but bench, coverage, mutants, drc and lvs",signoff,51.3,,9.1,,,,57505,,"all run checks pass but goals (bench figure missing); worst hold u_acq_regs.event_acc[4]/SI +9.1 ps; IR 1.70%; 82.19 mW"
 so-e2,build/so_eco_b,"ECO configuration on run 15 (hold pads to 12 ps): frozen, slack, rebuilt, equiv, rtl, clocks, routing, ir",signoff,51.3,,9.8,,,,57507,,"PASS 8 of 8; hold at SS +21.9 ps; shift setup +5.35 ns"
 so-e3,"build/so_eco_tb, build/so_eco_mut","ECO configuration's design, bench, coverage and mutants on the patched RTL and bench",signoff,,,,,,,,,"PASS; bench 12 of 12; coverage 98.46% / 97.87%; mutants 27 of 30 and 16 of 20, no mutant drawn in the new logic"
+so-e4,build/so_eco_rec,"ECO configuration's bench, size, placement, slack, power, constrained, exceptions and routing on run 15 with --record",signoff,51.3,,9.8,0,,9123.5,,,"PASS 8 of 8; 14 figures written to runs/signoff.csv; power 82.19 mW; wire 326,517 um"

@@ -13,3 +13,17 @@ ofdm_acq,setup_slack_ns,0.051252
 ofdm_acq,synth_cells,49102
 ofdm_acq,timed_endpoints,46848
 ofdm_acq,wire_length_um,325235
+ofdm_acq_eco,bench_symbol_cycles,8242
+ofdm_acq_eco,cell_area_um2,9123.49
+ofdm_acq_eco,core_area_um2,75815.3
+ofdm_acq_eco,die_area_um2,78153.9
+ofdm_acq_eco,excepted_endpoints,6704
+ofdm_acq_eco,exceptions,24
+ofdm_acq_eco,hold_slack_ns,0.009773
+ofdm_acq_eco,max_delays_ns,10.909
+ofdm_acq_eco,period_ns,0.909
+ofdm_acq_eco,power_mw,82.1871
+ofdm_acq_eco,setup_slack_ns,0.051252
+ofdm_acq_eco,synth_cells,48927
+ofdm_acq_eco,timed_endpoints,46864
+ofdm_acq_eco,wire_length_um,326517
