@@ -36,3 +36,4 @@ so-e1,build/so_eco_a,"ECO configuration on the first build of run 15 (hold pads 
 so-e2,build/so_eco_b,"ECO configuration on run 15 (hold pads to 12 ps): frozen, slack, rebuilt, equiv, rtl, clocks, routing, ir",signoff,51.3,,9.8,,,,57507,,"PASS 8 of 8; hold at SS +21.9 ps; shift setup +5.35 ns"
 so-e3,"build/so_eco_tb, build/so_eco_mut","ECO configuration's design, bench, coverage and mutants on the patched RTL and bench",signoff,,,,,,,,,"PASS; bench 12 of 12; coverage 98.46% / 97.87%; mutants 27 of 30 and 16 of 20, no mutant drawn in the new logic"
 so-e4,build/so_eco_rec,"ECO configuration's bench, size, placement, slack, power, constrained, exceptions and routing on run 15 with --record",signoff,51.3,,9.8,0,,9123.5,,,"PASS 8 of 8; 14 figures written to runs/signoff.csv; power 82.19 mW; wire 326,517 um"
+so-12,build/rel11 (clean checkout),"release run by make signoff SIGNOFF_FLAGS=--release on commit 8bbd6e1, stopped after the first failure",signoff,,,,,,,,,"stopped: rebuilt failed in the main configuration, its pattern views/ofdm_acq_*.lib also matched the ECO's committed views (6 committed, 3 built); lock, size, structure, bench, design, coverage, equiv, rtl, lvs had passed"

@@ -99,6 +99,15 @@ plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit", "+test=bad_preamble_
 committed = "views/ofdm_acq.lef"
 built = "$results/views/ofdm_acq.lef"
 
+# one entry a corner: a pattern for all three would also match the ECO layout's views (views/ofdm_acq_eco_*.lib)
 [[rebuilt]]
-committed = "views/ofdm_acq_*.lib"
-built = "$results/views/ofdm_acq_*.lib"
+committed = "views/ofdm_acq_slow.lib"
+built = "$results/views/ofdm_acq_slow.lib"
+
+[[rebuilt]]
+committed = "views/ofdm_acq_typical.lib"
+built = "$results/views/ofdm_acq_typical.lib"
+
+[[rebuilt]]
+committed = "views/ofdm_acq_fast.lib"
+built = "$results/views/ofdm_acq_fast.lib"
