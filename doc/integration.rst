@@ -4,9 +4,68 @@ Integration notes
 The chip places two copies of the hard block ``ofdm_acq``, one for each OFDM channel. Each copy is
 a flat, routed block on ASAP7 with the M1-M7 stack, 342.39 x 228.26 um, with nine SRAMs in a row
 along its north edge and its logic in a band along the south edge. This guide gives what you need
-to place, feed, clock, time and test a copy. This is release 1.0 (commit 2b4b28c). The figures
-come from the routed block in ``build/rel`` (run 14, commit 3a76e80) unless a table names another
-run. Its layout is that of run 13, which the release run built again with the same figures.
+to place, feed, clock, time and test a copy. It covers release 1.0 (commit 2b4b28c) and release
+1.1, which is release 1.0 with one functional ECO (section Releases). The figures come from release
+1.0's routed block in ``build/rel`` (run 14, commit 3a76e80) unless a table names another run. Its
+layout is that of run 13, which the release run built again with the same figures.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Results folder
+     - Built by
+     - Function
+   * - 1.0
+     - 2b4b28c
+     - ``build/ofdm_acq``
+     - ``make finish``
+     - ``ID`` reads 0xAC01
+   * - 1.1
+     - cc4011e
+     - ``build/ofdm_acq_eco``
+     - ``make eco``, on release 1.0's final database
+     - ``ID`` reads 0xAC02; ``STATUS`` bit 12 ``SEARCH_EXHAUSTED`` (sticky), cleared by bit 12 of
+       ``STICKY_CLEAR`` (``doc/interface.rst``, section Register ring)
+
+Both releases are built by make from every later commit: ``make finish`` builds release 1.0 from
+the frozen RTL in ``rtl/``, and ``make eco`` applies the patches in ``eco/`` to a copy of the RTL,
+synthesizes it, and changes release 1.0's final database into release 1.1's
+(``runs/eco_release_1_1.rst``). Release 1.1 keeps release 1.0's outline, pins, pin order, placed
+cells, power grid and clock tree: it adds 154 cells in free sites, removes 38 and routes 348 nets
+again. Everything in this guide holds for both releases, except the views' names, the ``ID`` value,
+``STATUS`` bit 12 and the scan chain lengths (section Test).
+
+Each release has views of its own. Both name the cell ``ofdm_acq``, so a chip reads the views of one
+release only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.0
+     - Release 1.1
+   * - Layout
+     - ``build/ofdm_acq/8_final.gds``
+     - ``build/ofdm_acq_eco/8_final.gds``
+   * - Abstract
+     - ``views/ofdm_acq.lef``
+     - ``views/ofdm_acq_eco.lef``
+   * - Timing models
+     - ``views/ofdm_acq_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``views/ofdm_acq_eco_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Netlist, parasitics, constraints
+     - ``8_final.v``, ``8_final*.spef``, ``8_final.sdc`` in ``build/ofdm_acq``
+     - the same names in ``build/ofdm_acq_eco``
+   * - Scan chains
+     - ``build/ofdm_acq/scan_chains.tsv``
+     - ``build/ofdm_acq_eco/scan_chains.tsv``
+
+The shift-mode constraints ``constraints/ofdm_acq_shift.sdc`` serve both.
 
 Views
 -----
@@ -390,3 +449,8 @@ In ``build/rel``:
      - inverted
 
 The 16 chains hold 11,682 scan flops. The reset synchronizers' 14 flops are not on a chain.
+
+Release 1.1 adds four scan flops: one to chain 1 and two to chain 2 (``clk_core``) and one to chain
+15 (``clk_ring``). Chains 1 and 2 then hold 758 flops and chain 15 holds 526, so chains 1 and 15
+deliver their data true at ``scan_out``, not inverted. Take each release's test patterns from its
+own ``scan_chains.tsv``.

@@ -3,7 +3,7 @@ Functional ECO of release 1.1
 
 Run 15 in ``runs/runs.csv``, built by ``make eco`` into ``build/ofdm_acq_eco`` from release 1.0's final
 database (``build/ofdm_acq/8_final.odb`` as ``make finish`` builds it, the layout of run 13). Sign-off
-figures come from the partial runs so-e1 and so-e2 and, where named, from the release run.
+figures come from the release run so-13 of release 1.1 (``runs/signoff.rst``) unless a run is named.
 
 Change
 ------
@@ -87,15 +87,17 @@ the south-east.
 Timing and power, before and after
 ----------------------------------
 
-Release 1.0 is the release run so-11. The ECO layout's figures come from run so-e2, except power, which
-comes from run so-e1 on the first build (two hold pads fewer).
+Release 1.0's figures come from its release run so-11, and the ECO layout's from the release run so-13,
+which built both layouts again from a clean checkout (release 1.0's figures in so-13 equal so-11's).
 
 =========================================  ===============  ===============
 Figure                                     Release 1.0      ECO layout
 =========================================  ===============  ===============
 Setup slack at SS, ``func``                +51.3 ps         +51.3 ps
+Setup slack at TT, ``func``                +210.9 ps        +210.6 ps
 Setup slack at FF, ``func``                +258.1 ps        +258.1 ps
 Hold slack at SS                           +21.5 ps         +21.9 ps
+Hold slack at TT                           +14.7 ps         +14.9 ps
 Hold slack at FF                           +9.8 ps          +9.8 ps
 Setup slack at SS, ``shift``               +5.35 ns         +5.35 ns
 Static IR drop, worst rail                 1.70%            1.70%
@@ -118,8 +120,19 @@ with the 38 swept cells and the 4 new registers listed under ``except``. The goa
 figures to the patch's size: cells_added 154 (ceiling 161), nets_rerouted 348 (ceiling 808),
 cells_moved 0 and cells_resized 0 (ceiling 0 each).
 
-Not run here
-------------
+Sign-off
+--------
 
-DRC, LVS, the bench, coverage and mutants on the ECO layout were not part of runs so-e1 and so-e2.
-They run in the release run of release 1.1.
+The release run so-13 (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit cc4011e
+with an empty build folder) ran the ECO configuration in full under the release bars: SIGNOFF PASS, 31
+checks passed and 3 with nothing to judge (antenna, levels, faults). It includes the bench on the
+patched RTL and both netlists (gatesim 24 of 24), coverage (98.17% of lines, 97.47% of branches) and
+mutants (27 of 30, 16 of 20) on the main bench, equiv, crossings (9 of 9), DRC on 161 windows, LVS,
+and the frozen and goals checks with the figures above. The project's own checks passed on the ECO
+layout in the same run: floorplan and scan with the new chain file (56 of 56), GDS layers (5 of 5),
+SLVT (5.24%), views check (29 of 29), scan shift simulation (22 of 22) and the four-state run on the
+patched copy (18 of 18, ``ID`` reads ac02). ``runs/signoff_excerpt_1_1.txt`` holds the lines.
+
+The mutant draw of the ECO configuration found the same seven survivors as release 1.0's, and none
+of its mutants falls in the new logic, which the new runs of the extra bench and hand-made faults
+test (``runs/eco_bench_bad_input.txt``).

@@ -1,6 +1,50 @@
 Sign-off of the routed block
 ============================
 
+Release 1.1 run on commit cc4011e
+---------------------------------
+
+Release 1.1 was signed off on a clean checkout of commit cc4011e, with an empty build folder, by::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=14
+
+The target built release 1.0 from the frozen RTL, then the ECO layout of release 1.1 on its final
+database, and ran both sign-off configurations under the release bars, each followed by the
+project's own checks on its layout. It took 82 minutes on 14 cores, with no other run beside it
+(run so-13). The build gave the same views as the committed ones for both layouts (``rebuilt``), and
+each configuration's main figures matched ``runs/signoff.csv`` (``record``, 16 of 16)::
+
+    SIGNOFF PASS ofdm_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ofdm_acq_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed on both layouts. ``runs/signoff_excerpt_1_1.txt`` holds the check lines and
+the own checks' summaries.
+
+=========================  ====================================  ====================================
+Figure                     Release 1.0 (``ofdm_acq``)            Release 1.1 (``ofdm_acq_eco``)
+=========================  ====================================  ====================================
+Setup slack, SS            +51.3 ps                              +51.3 ps (same path)
+Setup slack, TT / FF       +210.9 / +258.1 ps                    +210.6 / +258.1 ps
+Hold slack, FF             +9.8 ps (``scan_in[0]`` path)         +9.8 ps (same path)
+Hold slack, SS / TT        +21.5 / +14.7 ps                      +21.9 / +14.9 ps
+Shift setup slack, SS      +5.35 ns                              +5.35 ns
+Static IR drop             VDD 1.46%, VSS 1.70%                  VDD 1.46%, VSS 1.70%
+Power (TT, workload)       82.18 mW                              82.19 mW
+Cells, cell area           57,391, 9,113.7 um2                   57,507, 9,123.5 um2
+Wire length                325,235 um                            326,517 um
+Coverage (main bench)      98.17% / 97.47%                       98.17% / 97.47%
+Mutants (main bench)       27 of 30, 16 of 20                    27 of 30, 16 of 20
+Gate-level runs            24 of 24                              24 of 24
+DRC                        161 of 805 windows, 0 violations      161 of 805 windows, 0 violations
+Frozen against 1.0         (none)                                154 cells added, 38 removed, 0
+                                                                 resized, 0 moved, 348 nets rerouted
+=========================  ====================================  ====================================
+
+A first release run on commit 8bbd6e1 was stopped after ``rebuilt`` failed in the main
+configuration (run so-12): its pattern ``views/ofdm_acq_*.lib`` also matched the ECO layout's
+committed views, so it counted six committed files against three built. Commit cc4011e names each
+corner's view on its own. The layout and every other input were the same.
+
 Release run on commit 2b4b28c
 -----------------------------
 
