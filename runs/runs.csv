@@ -39,3 +39,4 @@ so-e4,build/so_eco_rec,"ECO configuration's bench, size, placement, slack, power
 so-12,build/rel11 (clean checkout),"release run by make signoff SIGNOFF_FLAGS=--release on commit 8bbd6e1, stopped after the first failure",signoff,,,,,,,,,"stopped: rebuilt failed in the main configuration, its pattern views/ofdm_acq_*.lib also matched the ECO's committed views (6 committed, 3 built); lock, size, structure, bench, design, coverage, equiv, rtl, lvs had passed"
 so-e5,build/so_eco_side,"ECO configuration's lock, gatesim, levels, faults, lvs and drc on run 15 at low priority beside the release run, stopped once the release run had passed",signoff,,,,,,,,,"stopped: lock and lvs had passed; the release run so-13 ran all of them"
 so-13,build/rel11 (clean checkout),"release 1.1 run by make signoff SIGNOFF_FLAGS=--release THREADS=14 on commit cc4011e: release 1.0 (run 13's layout) and the ECO layout (run 15's), both configurations and own checks",signoff,51.3,,9.8,0,0,9123.5,57507,5.24,"SIGNOFF PASS ofdm_acq (30 passed, 4 not applicable) and SIGNOFF PASS ofdm_acq_eco (31 passed, 3 not applicable); own checks pass on both; 82 minutes"
+ci-1,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit cc4011e with an empty HOME, nothing else running",ci,,,,,,,,,"5 passed, 0 failed (ci-signoff, ci-eco, ci-flow, ci-early, ci-floorplan); 13 minutes"

@@ -8,15 +8,24 @@ core runs at 1.1 GHz; the block has nine fakeram7_2048x39 SRAMs and about 52,000
 
 ![Routed block](runs/ofdm_acq_routed.png)
 
-**Release 1.0.** This is release 1.0 of the block, built from commit 2b4b28c. `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of that commit, with an empty build folder, gave **SIGNOFF PASS** under the release bars (30 checks
-passed, 4 with nothing to judge), and every check of the project's own passed on the same layout. Later commits change
-only documents and run records. `signoff/pending` has no row. The RTL is frozen. `runs/` holds the records of every run.
+**Release 1.1.** Release 1.1 is release 1.0 with one functional ECO: `STATUS` bit 12 `SEARCH_EXHAUSTED`, a sticky
+bit set when the PLC search has tried every offset without a detection, and `ID` 0xAC02 (`doc/interface.rst`, section
+Register ring). It is built from commit cc4011e (tag `v1.1`) by `make eco`, which changes release 1.0's final database with the
+patches in `eco/` (`runs/eco_release_1_1.rst`). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that
+commit, with an empty build folder, rebuilt release 1.0 and the ECO layout and gave **SIGNOFF PASS** on both configurations under the release bars:
+`signoff/ofdm_acq.toml` on release 1.0's layout (30 checks passed, 4 with nothing to judge) and `signoff/ofdm_acq_eco.toml`
+on the ECO layout (31 passed, 3 with nothing to judge). Every check of the project's own passed on both layouts in the same
+run (so-13, `runs/signoff.rst`). Later commits change only documents and run records.
+
+**Release 1.0** (commit 2b4b28c, tag `v1.0`) is still built by `make finish` from the frozen RTL in `rtl/`, which the ECO
+leaves unchanged, and still signs off in the same run. `signoff/pending` has no row. `runs/` holds the records of every
+run.
 
 ## Targets and results
 
-Every figure below comes from that release run (`runs/signoff.rst`, run so-11 in `runs/runs.csv`, the layout of run 13
-built again from the checkout), `LANES` = 8.
+The table gives release 1.0's figures, from its release run (`runs/signoff.rst`, run so-11 in `runs/runs.csv`, the
+layout of run 13 built again from the checkout), `LANES` = 8. Release 1.1 meets the same targets with the figures in the
+next section.
 
 | Target (specification) | Result | Status |
 | --- | --- | --- |
@@ -40,42 +49,85 @@ built again from the checkout), `LANES` = 8.
 | Gate-level simulation | every run on the synthesized and the final netlist, from three random starts and from all ones (24 of 24) | met |
 | Hand-off views | the committed abstract and Liberty views equal the rebuilt ones (rebuilt, 4 of 4); each model within 0.69 ps of the routed block's own timing at SS, TT and FF, and the abstract read as the chip reads it (`make views-check`, 29 of 29) | met |
 
-## Release 1.0
+### Release 1.1 against release 1.0
 
-The chip's top level receives these views of the routed block. Build them all from a checkout with `make finish`, or
-with the sign-off by `make signoff`. The results folder is `build/ofdm_acq/`.
+The ECO added the new logic in free sites of release 1.0's layout and moved no released cell, so release 1.1 keeps
+release 1.0's outline, pins, placement, power grid and clock tree, and its worst paths are release 1.0's own. Release
+1.1's figures come from its release run so-13 on commit cc4011e (`runs/signoff.rst`), and the record of the change
+is `runs/eco_release_1_1.rst`, with a picture of the area that changed (`runs/eco_area.png`).
 
-| View | File | Built by |
+| Figure | Release 1.0 | Release 1.1 |
 | --- | --- | --- |
-| Layout (GDS, M1-M7) | `8_final.gds` | `make finish` |
-| Abstract (LEF) | `views/ofdm_acq.lef`, committed | `make views` (part of `make finish`) |
-| Timing models (Liberty, SS, TT, FF) | `views/ofdm_acq_slow.lib`, `_typical.lib`, `_fast.lib`, committed | `make views` |
-| Netlist | `8_final.v` | `make finish` |
-| Parasitics (SPEF) | `8_final.spef`, `8_final_slow.spef`, `8_final_typical.spef`, `8_final_fast.spef` | `make finish` |
-| Constraints (SDC) | `8_final.sdc` (mode `func`), `constraints/ofdm_acq_shift.sdc` (mode `shift`) | `make finish` |
+| Setup slack, `func`, SS / TT / FF | +51.3 / +210.9 / +258.1 ps | +51.3 / +210.6 / +258.1 ps |
+| Hold slack, FF / SS | +9.8 / +21.5 ps | +9.8 / +21.9 ps |
+| Static IR drop, worst rail | 1.70% (VSS) | 1.70% (VSS) |
+| Power at TT, workload run | 82.18 mW | 82.19 mW |
+| Cells after synthesis / placed and routed | 49,102 / 57,391 | 48,927 (patched RTL) / 57,507 |
+| Cell area, wire length | 9,113.7 um2, 325,235 um | 9,123.5 um2, 326,517 um |
+| Scan flops, longest chain | 11,682, 757 | 11,686, 758 |
+| SLVT share | 5.25% | 5.24% |
+| Bench, coverage, mutants (main bench) | 12 of 12; 98.2% / 97.5%; 27 of 30, 16 of 20 | 12 of 12; 98.17% / 97.47%; 27 of 30, 16 of 20; the four new runs pass in the extra bench |
+| ECO against release 1.0 (`frozen` and goals) | | 154 cells added (ceiling 161), 38 removed, 0 resized, 0 moved; 348 nets with new wiring (ceiling 808); ports, pins, pin order, outline, placement and clock tree unchanged but for the listed cells |
 
-The netlist, GDS and SPEF are not committed, since they are large build products that `make finish` writes again
-exactly. `doc/integration.rst` tells you how to place, feed, clock and time two copies.
+## Views of each release
 
-Not checked for this release:
+The chip's top level receives these views of a routed block. `make finish` builds release 1.0's into `build/ofdm_acq/`,
+and `make eco` builds release 1.1's into `build/ofdm_acq_eco/`; `make signoff` builds both. Both name the cell
+`ofdm_acq` and have the same pins and outline, so a chip reads one release's views.
+
+| View | Release 1.0 | Release 1.1 |
+| --- | --- | --- |
+| Layout (GDS, M1-M7) | `build/ofdm_acq/8_final.gds` | `build/ofdm_acq_eco/8_final.gds` |
+| Abstract (LEF), committed | `views/ofdm_acq.lef` | `views/ofdm_acq_eco.lef` |
+| Timing models (Liberty, SS, TT, FF), committed | `views/ofdm_acq_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_eco_slow.lib`, `_typical.lib`, `_fast.lib` |
+| Netlist | `8_final.v` in the results folder | the same |
+| Parasitics (SPEF) | `8_final.spef`, `8_final_slow.spef`, `8_final_typical.spef`, `8_final_fast.spef` | the same |
+| Constraints (SDC) | `8_final.sdc` (mode `func`), `constraints/ofdm_acq_shift.sdc` (mode `shift`) | the same |
+| Scan chains | `scan_chains.tsv` in the results folder | the same; chains 1, 2 and 15 are longer |
+
+The netlists, GDS and SPEF are not committed, since they are large build products that make writes again exactly.
+`doc/integration.rst` tells you how to place, feed, clock, time and test two copies, and what differs between the
+releases.
+
+Not checked for either release:
 
 - No chip-level run has read the views. `make views-check` compares them with the block alone.
 - The SRAM timing comes from a typical-only view, so every path through an SRAM is an estimate.
-- DRC ran on 313 of the 805 windows. The east pin edge, the west edge and the keep-out were checked least.
+- DRC ran on a sample of windows: 313 of 805 distinct windows over release 1.0's release run and four `--seed` runs,
+  and the windows of release 1.1's release run. The east pin edge, the west edge and the keep-out were checked least.
 - LVS traces metal and vias only. There is no device-level deck for the kit.
 - The IR drop is static, and power rests on 4 mW per SRAM. No dynamic drop or current density is judged.
 - The shift mode has no timing model.
 
-Open weaknesses, none of which fails a check: seven mutants of the draw survive within the bars, each traced to no
-visible effect at the ports (`runs/mutants.rst`). The bin pipeline check and the lock sweep's monitor run in the extra
-bench only, because they look inside the design. With the extra bench, the mutants check in CI takes about twice as
-long as before, and CI took 25 minutes on commit 1364af6 against an aim of 20. A dry run (`make -n signoff`) starts the sign-off, because its recipe calls make.
+Open weaknesses, none of which fails a check:
+
+- The port registers lie far from their pins: the `fft_out_*` flops 140 to 287 um, the `plc_*` flops 170 to 237 um and
+  the `fe_corr_*` flops 100 to 128 um, where the specification first placed them within 30 um. Their interfaces meet
+  timing, but moving them needs a new layout, so neither release changes it.
+- The base layers carry no spare cells, so a late change such as release 1.1's uses every layer, as a metal-only change
+  cannot.
+- Seven mutants of the draw survive within the bars, each traced to no visible effect at the ports (`runs/mutants.rst`).
+  No mutant of the draw falls in release 1.1's new logic; it was tested by the new runs and by hand-made faults only.
+- The bin pipeline check and the lock sweep's monitor run in the extra bench only, because they look inside the design.
+  The release bars count the main bench alone, and release 1.1's new runs are all in the extra bench.
+- Release 1.1's bench: the same-cycle run (`exhausted_same_cycle`) finds the snapshot's ring cycle by the `SMP_DROP`
+  sticky bit and then places bit 12's clear there; `RUN` cleared or a sample reset in the exact cycle of the last
+  offsets' frame end is specified in `doc/interface.rst` but not run; bit 12 is checked at `STATUS` reads, not on the ring
+  node's register.
+- `build/eco_src/` is one folder that `make eco`, `make ci` and `make eco-signoff` share, so two of them must not run at
+  once in one checkout.
+- A dry run (`make -n signoff`) starts the sign-off, because its recipe calls make.
+
+CI (`.ci/run`, which runs `make ci THREADS=12`) passed its 5 steps in 13 minutes on a clean checkout of commit cc4011e
+with an empty `HOME` and nothing else running, against an aim of 20 minutes (run ci-1 in `runs/runs.csv`).
 
 ## RTL freeze
 
 The RTL is frozen at commit 4771a8f (the last change to `rtl/`). Every later change to it needs a reason from a sign-off
 report, a design review row or a failing test. The outline above is the one that the 50% rule gives on the netlist of that
-RTL, and `flow/floorplan.tcl` holds it fixed.
+RTL, and `flow/floorplan.tcl` holds it fixed. Release 1.1's change is not in `rtl/`: it is the patch `eco/rtl.patch`
+(with `eco/tb.patch`, `eco/model.patch` and `eco/four_state.patch` for the bench, the model and the four-state run),
+which `make eco-src` applies to a copy under `build/eco_src/`.
 
 ## Build and test
 
@@ -94,7 +146,10 @@ target check. Other targets:
 | `make finish` | Routed block with GDS, netlist, SPEF and SDC, then the views for the chip (`make views`) |
 | `make views-check` | Compares each corner's timing model with the routed block's own timing, and checks the abstract as the chip reads it |
 | `make views-update` | Copies the built abstract and Liberty views into `views/`, to be committed with a change that moves them |
-| `make signoff` | Rebuilds the block from the checkout to GDS, runs the whole sign-off and the project's own checks |
+| `make signoff` | Rebuilds release 1.0 from the checkout to GDS and then the ECO layout of release 1.1, and runs both sign-off configurations and the project's own checks on both layouts |
+| `make eco` | Release 1.1: applies the patches in `eco/` to a copy under `build/eco_src/`, synthesizes it, and changes release 1.0's final database into the ECO layout with its GDS, netlist, SPEF, SDC, chain file and views, under `build/ofdm_acq_eco/` (`eco-synth`, `eco-apply` run its first steps alone) |
+| `make eco-signoff` | The ECO configuration `signoff/ofdm_acq_eco.toml` on the ECO layout, then the project's own checks on it (`eco-checks-final`, `eco-views-check`, scan shift and four-state runs on the patched copy); `make signoff` ends with it |
+| `make eco-views-update`, `make eco-picture` | Copies the ECO's views into `views/`; draws the area that the ECO changed (`runs/eco_area.png`) |
 | `make paths RESULTS=FOLDER` | Worst paths of the routed block by kind (registers, SRAMs, each port interface, shift, hold) and each clock's insertion delay at SS, TT and FF, under `PATHS_DIR` |
 | `make -f scripts/checks.mk scan-sim` | Shifts a pattern through every scan chain of the final netlist |
 | `make -f scripts/checks.mk four-state` | Four-state run: no control output unknown after reset |
@@ -116,5 +171,6 @@ tools named in `tools/README.rst`, with their versions and the step each one run
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
 - `doc/integration.rst`: notes for the chip's top-level owner.
 - `tests/README.rst`: the reference model's signal and the case file formats.
+- `runs/eco_release_1_1.rst`: the ECO of release 1.1, its method, changes, frozen figures and timing before and after.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
