@@ -312,3 +312,4 @@ paths:
 # checks on every landing (kept beside the constraints)
 -include ci.mk
 include eco/eco.mk
+include flow/compact/compact.mk

@@ -51,12 +51,23 @@ record_metrics place_gpl
 write_stage 3_1_gpl
 write_verilog -remove_cells {TAPCELL*} $::env(RESULTS)/3_1_gpl.v
 
-# Write a copy of the netlist without the scan outputs, which the RTL ties low, for the equivalence check.
+# Write a copy of the netlist without the scan outputs, which the RTL ties low, and without spare
+# cells, which it lacks, for the equivalence check.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} {
     $bterm disconnect
     odb::dbBTerm_destroy $bterm
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    odb::dbNet_destroy $net
   }
 }
 write_verilog -remove_cells {TAPCELL*} $::env(RESULTS)/3_1_gpl_equiv.v

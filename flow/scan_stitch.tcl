@@ -21,7 +21,8 @@ proc serpentine {flops} {
 # collect the scan flops by clock
 array set by_clock {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  # spare flops stay out of the chains
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
