@@ -30,6 +30,35 @@ CLOCK_PIN_TOLERANCE_UM = 10.0
 CHAIN_LIMIT = 1000
 CHAIN_CLOCKS = {**{number: "clk_core" for number in range(14)}, 14: "clk_smp", 15: "clk_ring"}
 
+# Targets of each layout: the release's and the compact derivative's
+PROFILES = {
+    "release": {"results": "build/ofdm_acq", "floorplan": "floorplan.tcl", "floorplan_settings": ["utilization", "inset", "keepout"],
+                "east_pin_top": EAST_PIN_TOP_UM, "power_config": "signoff/ofdm_acq.toml"},
+    "compact": {"results": "build/ofdm_acq_compact", "floorplan": os.path.join("compact", "floorplan.tcl"),
+                "floorplan_settings": ["inset", "keepout", "west_band", "channel", "band_rows", "die_area_ceiling"],
+                "east_pin_top": 166.0, "power_config": "signoff/ofdm_acq_compact.toml"},
+}
+DIE_AREA_CEILING_UM2 = 60000.0
+SITE_WIDTH_UM = 0.054
+MACRO_HALO_UM = 1.0
+
+# Port registers of the compact layout
+PORT_PREFIXES = ("fe_", "fft_", "plc_")
+PORT_REGISTER_REACH_UM = 30.0
+# Depth of the cone behind an input that reaches its registers through logic, buffers included
+PORT_CONE_DEPTH = 16
+
+# Spare cells of the compact layout: least count of each kind in every cluster, by master name
+SPARE_MIX = [("SDFH*", r"SDFH", 2), ("BUF*", r"BUF", 4), ("INV*", r"INV", 1), ("NAND2*", r"NAND2", 1), ("NOR2*", r"NOR2", 1),
+             ("AO*/OA*", r"AO|OA", 1), ("XOR*", r"XOR", 1)]
+SPARE_NAME = r"spare_(\d+)_(?:tie|[a-z]+_\d+)"
+SPARE_SHARE_PCT = (0.8, 2.0)
+SPARE_ROW_REACH_UM = 22.0
+SPARE_UNITS = ["u_acq_seq", "u_acq_regs", "u_ring_node"]
+REACH_WINDOW_UM = (60.0, 54.0)
+REACH_MARGIN_UM = 30.0
+REACH_LEAST = {"flops": 4, "buffers": 8, "logic gates": 142}
+
 # Macro row from west to east, with the orientation that brings clk and address to the south end
 MACRO_PLAN = [
     ("u_smp_buffer.u_bank0", "R180"),
@@ -81,16 +110,15 @@ def read_design(tech_lef, cell_lefs, def_file):
     return db, chip.getBlock()
 
 
-def read_settings(flow_dir, makefile):
+def read_settings(flow_dir, makefile, profile):
     """The flow's own settings of outline, keep-out, routing layers and chains, each from the file that sets it."""
-    wanted = {
-        "utilization": ("floorplan.tcl", r"^\s*set\s+utilization\s+([0-9.]+)"),
-        "inset": ("floorplan.tcl", r"^\s*set\s+inset\s+([0-9.]+)"),
-        "keepout": ("floorplan.tcl", r"^\s*set\s+keepout\s+([0-9.]+)"),
+    floorplan = PROFILES[profile]["floorplan"]
+    wanted = {name: (floorplan, rf"^\s*set\s+{name}\s+([0-9.]+)") for name in PROFILES[profile]["floorplan_settings"]}
+    wanted.update({
         "routing": ("setup.tcl", r"^\s*set_routing_layers\s+(.*)$"),
         "chain_limit": ("scan_stitch.tcl", r"^\s*set\s+chain_limit\s+(\d+)"),
         "chain_plan": ("scan_stitch.tcl", r"^\s*set\s+chain_plan\s+\{(.*)\}\s*$"),
-    }
+    })
     settings = {}
     for key, (name, pattern) in wanted.items():
         path = os.path.join(flow_dir, name)
@@ -103,7 +131,7 @@ def read_settings(flow_dir, makefile):
     if os.path.isfile(makefile):
         found = re.findall(r"^\s*TECH_LEF\s*:?=\s*(\S+)", open(makefile).read(), re.M)
         if found:
-            settings["tech_lef"] = found[-1].replace("$(RESULTS)", "build/ofdm_acq")
+            settings["tech_lef"] = found[-1].replace("$(RESULTS)", PROFILES[profile]["results"])
     return settings
 
 
@@ -111,13 +139,16 @@ def check_settings(settings):
     print("-- flow settings", flush=True)
     missing = [key for key, value in settings.items() if value is None]
     report("settings/read", not missing, f"not found: {', '.join(missing)}" if missing else "every setting found")
-    if settings["utilization"] is not None:
+    if settings.get("utilization") is not None:
         value = 100 * float(settings["utilization"])
         report("settings/utilization", abs(value - TARGET_UTILIZATION) <= UTILIZATION_MARGIN, f"{value:.1f}% (target {TARGET_UTILIZATION:.0f} +- {UTILIZATION_MARGIN:.0f})")
     if settings["inset"] is not None:
         report("settings/core_inset", abs(float(settings["inset"]) - CORE_INSET_UM) < 1e-6, f"{settings['inset']} um (plan {CORE_INSET_UM})")
     if settings["keepout"] is not None:
         report("settings/keepout", float(settings["keepout"]) >= KEEPOUT_UM, f"{settings['keepout']} um square (at least {KEEPOUT_UM:.0f})")
+    if settings.get("die_area_ceiling") is not None:
+        report("settings/die_area_ceiling", float(settings["die_area_ceiling"]) <= DIE_AREA_CEILING_UM2,
+               f"{settings['die_area_ceiling']} um2 (at most {DIE_AREA_CEILING_UM2:.0f})")
     if settings["routing"] is not None:
         tops = [int(level) for level in re.findall(r"M\d+\s*-\s*M(\d+)", settings["routing"])]
         report("settings/routing_layers", bool(tops) and max(tops) <= TOP_LAYER_LEVEL,
@@ -142,7 +173,7 @@ def um(value, dbu):
     return value / dbu
 
 
-def check_outline(block, dbu, cell_area, macro_area):
+def check_outline(block, dbu, cell_area, macro_area, profile):
     print("-- outline", flush=True)
     die, core = block.getDieArea(), block.getCoreArea()
     width, height = um(die.dx(), dbu), um(die.dy(), dbu)
@@ -154,6 +185,10 @@ def check_outline(block, dbu, cell_area, macro_area):
            "insets " + " ".join(f"{inset:.3f}" for inset in insets) + f" um (plan {CORE_INSET_UM})")
     core_area = um(core.dx(), dbu) * um(core.dy(), dbu)
     share = 100 * (cell_area + macro_area) / core_area
+    if profile == "compact":
+        report("outline/die_area", width * height <= DIE_AREA_CEILING_UM2,
+               f"{width * height:.1f} um2 (at most {DIE_AREA_CEILING_UM2:.0f}); ({cell_area:.1f} cells + {macro_area:.1f} macros) / {core_area:.1f} um2 core = {share:.2f}%")
+        return width
     report("outline/utilization", abs(share - TARGET_UTILIZATION) <= UTILIZATION_MARGIN,
            f"({cell_area:.1f} cells + {macro_area:.1f} macros) / {core_area:.1f} um2 core = {share:.2f}% (target {TARGET_UTILIZATION:.0f} +- {UTILIZATION_MARGIN:.0f})")
     return width
@@ -204,7 +239,7 @@ def pin_boxes(bterm):
     return [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
 
 
-def check_pins(block, dbu, width):
+def check_pins(block, dbu, width, east_top):
     print("-- pins", flush=True)
     die = block.getDieArea()
     wrong, unplaced, unknown, sides = [], [], [], {}
@@ -228,8 +263,8 @@ def check_pins(block, dbu, width):
         sides[side] = sides.get(side, 0) + 1
         if side not in on or box.getTechLayer().getName() != layer:
             wrong.append(f"{name} on {'/'.join(on) or 'no edge'} {box.getTechLayer().getName()} (plan {side} {layer})")
-        elif side == "east" and um(box.yMax(), dbu) > EAST_PIN_TOP_UM:
-            wrong.append(f"{name} at y {um(box.yMax(), dbu):.2f} um (east pins below {EAST_PIN_TOP_UM:.0f})")
+        elif side == "east" and um(box.yMax(), dbu) > east_top:
+            wrong.append(f"{name} at y {um(box.yMax(), dbu):.2f} um (east pins below {east_top:.0f})")
         elif side == "north" and um(box.xMax(), dbu) > width - KEEPOUT_UM:
             wrong.append(f"{name} at x {um(box.xMax(), dbu):.2f} um, over the keep-out")
     report("pins/placed", not unplaced, f"{len(unplaced)} ports without a pin" + (f": {some(unplaced)}" if unplaced else ""))
@@ -245,13 +280,16 @@ def check_pins(block, dbu, width):
         report("pins/clk_core", False, "clk_core has no pin")
 
 
-def check_macros(block, dbu):
+def check_macros(block, dbu, compact=None):
     print("-- macros", flush=True)
+    die = block.getDieArea()
+    keepout_x = um(die.xMax(), dbu) - KEEPOUT_UM
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     report("macros/count", len(macros) == len(MACRO_PLAN) and all(inst.getMaster().getName() == MACRO_MASTER for inst in macros),
            f"{len(macros)} macros ({', '.join(sorted({inst.getMaster().getName() for inst in macros}))}), plan {len(MACRO_PLAN)} {MACRO_MASTER}")
     core_top = block.getCoreArea().yMax()
     placed, row = [], []
+    boxes = []
     for path, orientation in MACRO_PLAN:
         found = [inst for inst in macros if plain(inst.getName()) == path or plain(inst.getName()).startswith(path + ".")]
         if len(found) != 1:
@@ -269,10 +307,57 @@ def check_macros(block, dbu):
             problems.append(f"top at {um(box.yMax(), dbu):.3f} um, {gap:.3f} um below the core top {um(core_top, dbu):.3f}")
         if status not in ("FIRM", "LOCKED", "COVER"):
             problems.append(f"status {status}")
+        east = um(box.xMax(), dbu) + MACRO_HALO_UM
+        clear = ""
+        if compact is not None:
+            clear = f", halo ends at x {east:.3f} um (keep-out from {keepout_x:.3f})"
+            if east > keepout_x:
+                problems.append(f"east edge and halo end at x {east:.3f} um, inside the keep-out from {keepout_x:.3f}")
         report(f"macros/{path}", not problems, "; ".join(problems) if problems else
-               f"{inst.getOrient()} at ({um(box.xMin(), dbu):.3f}, {um(box.yMin(), dbu):.3f}) um, {status}, {gap:.3f} um below the core top")
+               f"{inst.getOrient()} at ({um(box.xMin(), dbu):.3f}, {um(box.yMin(), dbu):.3f}) um, {status}, {gap:.3f} um below the core top" + clear)
         placed.append(box.xMin())
+        boxes.append((path, inst.getOrient(), box))
     report("macros/order", placed == sorted(placed) and len(placed) == len(MACRO_PLAN), "west to east as planned" if placed == sorted(placed) else "out of the planned order")
+    if compact is not None:
+        check_macro_row(block, dbu, boxes, compact)
+
+
+def check_macro_row(block, dbu, boxes, settings):
+    """West band, south band and the channels that the pins of each R180 macro face."""
+    values = [settings.get(key) for key in ("west_band", "band_rows", "channel")]
+    if None in values or not boxes:
+        report("macros/row", False, "west_band, band_rows or channel not read, or no macro found")
+        return
+    west_band, band_rows, channel = float(values[0]), int(values[1]), float(values[2])
+    problems = []
+    first = um(boxes[0][2].xMin(), dbu)
+    if abs(first - west_band) > SITE_WIDTH_UM:
+        problems.append(f"first macro at x {first:.3f} um (west band {west_band})")
+
+    # Each foot stands band_rows rows above the core; place_macro may shift it by up to 44 nm onto the M4 tracks.
+    core_y0 = um(block.getCoreArea().yMin(), dbu)
+    feet = [um(box.yMin(), dbu) for _, _, box in boxes]
+    rows = [(foot - core_y0) / ROW_HEIGHT_UM for foot in feet]
+    off = [f"{path} {count:.2f} rows" for (path, _, _), count in zip(boxes, rows) if abs(count - band_rows) > 0.5]
+    if off:
+        problems.append(f"south band of {some(off, 3)} (plan {band_rows})")
+
+    # R180 turns the pins east, into a channel before the next macro
+    narrow, channels = [], []
+    for (path, orientation, box), (_, _, following) in zip(boxes, boxes[1:]):
+        if orientation != "R180":
+            continue
+        gap = um(following.xMin() - box.xMax(), dbu)
+        channels.append(gap)
+        if gap < channel - SITE_WIDTH_UM:
+            narrow.append(f"east of {path} {gap:.3f} um")
+    if narrow:
+        problems.append(f"channels narrower than {channel}: {some(narrow, 3)}")
+    if not channels:
+        problems.append("no R180 macro with a neighbour to its east")
+    report("macros/row", not problems, "; ".join(problems) if problems else
+           f"first macro at x {first:.3f} um (west band {west_band}), feet {min(rows):.2f} rows above the core (band {band_rows}), "
+           f"{len(channels)} channels of {min(channels):.3f} to {max(channels):.3f} um (plan {channel})")
 
 
 def driver_of(net):
@@ -337,7 +422,7 @@ def read_chains(path):
     return rows
 
 
-def check_chains(block, path):
+def check_chains(block, path, spares=False):
     print("-- scan chains", flush=True)
     rows = read_chains(path)
     chains = {}
@@ -349,14 +434,21 @@ def check_chains(block, path):
     counted = collections.Counter(listed)
     twice = sorted(name for name, count in counted.items() if count > 1)
     flops = {name for name, inst in instances.items() if inst.findITerm("SI") is not None and inst.findITerm("SE") is not None}
+    spare_flops = {name for name in flops if spares and name.startswith("spare_")}
+    flops -= spare_flops
     left_out = sorted(flops - set(listed))
     report("chains/complete", not twice and not left_out,
            f"{len(listed)} of {len(flops)} scan flops in chains" + (f"; left out: {some(left_out)}" if left_out else "") + (f"; listed twice: {some(twice)}" if twice else ""))
     # Only flops with an asynchronous reset (the reset synchronizers) have no scan twin in the kit
-    plain_flops = [name for name, inst in instances.items() if re.match(r"(DFF|SDF)", inst.getMaster().getName()) and name not in flops]
+    plain_flops = [name for name, inst in instances.items() if re.match(r"(DFF|SDF)", inst.getMaster().getName()) and name not in flops
+                   and name not in spare_flops]
     unscannable = [name for name in plain_flops if not instances[name].getMaster().getName().startswith("DFFASR")]
     report("chains/unscanned", not unscannable, f"{len(plain_flops) - len(unscannable)} flops with an asynchronous reset stay out of the chains"
            + (f"; plain flops without scan: {some(unscannable)}" if unscannable else ""))
+    if spares:
+        chained = sorted({name for name in listed if name.startswith("spare_")})
+        report("chains/spares", not chained, f"{len(chained)} spare cells in chains" + (f": {some(chained)}" if chained else "")
+               + f", {len(spare_flops)} spare scan flops left out")
     for chain in sorted(chains):
         cells = sorted(chains[chain])
         problems = []
@@ -452,6 +544,274 @@ def trace_back_port(bterm):
     return driver, 0
 
 
+def is_register(master):
+    # The database is read without Liberty, so a register is known by its master's name
+    return re.match(r"(DFF|SDF|DHL|DLL|ASYNC_DFF)", master.getName()) is not None
+
+
+def centre(box):
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def port_registers(bterm):
+    """Registers right behind an input or right before an output, through buffers and inverters: {name: inst}."""
+    output = bterm.getIoType() == "OUTPUT"
+    found, seen = {}, set()
+    nets = [bterm.getNet()] if bterm.getNet() is not None else []
+    while nets:
+        net = nets.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal() != output:
+                continue
+            inst = iterm.getInst()
+            if is_register(inst.getMaster()):
+                found[plain(inst.getName())] = inst
+            elif re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+                nets += [other.getNet() for other in inst.getITerms() if other.isOutputSignal() != output
+                         and other.getNet() is not None and other.getMTerm().getSigType() == "SIGNAL"]
+    return found
+
+
+def registers_through_logic(bterm):
+    """Every register that an input reaches through logic before any other register, up to PORT_CONE_DEPTH cells: {name: inst}."""
+    found, seen = {}, set()
+    nets = [bterm.getNet()] if bterm.getNet() is not None else []
+    for _ in range(PORT_CONE_DEPTH + 1):
+        following = []
+        for net in nets:
+            if net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster()
+                if is_register(master):
+                    found[plain(inst.getName())] = inst
+                    continue
+                # a clock gate or a memory ends the cone
+                if master.isBlock() or master.getName().startswith("ICG"):
+                    continue
+                following += [output.getNet() for output in inst.getITerms() if output.isOutputSignal() and output.getNet() is not None]
+        nets = following
+    return found
+
+
+def check_port_registers(block, dbu):
+    print("-- port registers", flush=True)
+    ports, missing, pairs = 0, [], []
+    for bterm in sorted(block.getBTerms(), key=lambda bterm: plain(bterm.getName())):
+        port = plain(bterm.getName())
+        if not port.startswith(PORT_PREFIXES):
+            continue
+        ports += 1
+        registers = port_registers(bterm)
+        if not registers and bterm.getIoType() == "INPUT":
+            registers = registers_through_logic(bterm)
+        boxes = pin_boxes(bterm)
+        if not registers or not boxes:
+            missing.append(port + ("" if boxes else " (no pin)"))
+            continue
+        pin_x, pin_y = centre(boxes[0])
+        for name, inst in sorted(registers.items()):
+            x, y = centre(inst.getBBox())
+            pairs.append((um(((x - pin_x) ** 2 + (y - pin_y) ** 2) ** 0.5, dbu), name, port))
+    report("port_registers/found", ports > 0 and not missing, f"{ports - len(missing)} of {ports} fe_, fft_ and plc_ ports with their registers found"
+           + (f"; none found for {some(missing)}" if missing else ""))
+    far = sorted((pair for pair in pairs if pair[0] > PORT_REGISTER_REACH_UM), reverse=True)
+    if not pairs:
+        report("port_registers/distance", False, "no port register found")
+        return
+    worst = max(pairs)
+    distinct = len({name for _, name, _ in pairs})
+    report("port_registers/distance", not far,
+           f"{len(far)} of {len(pairs)} port registers over {PORT_REGISTER_REACH_UM:.0f} um from their pins: "
+           + some(f"{name} ({port}) {distance:.1f} um" for distance, name, port in far) if far else
+           f"{len(pairs)} port registers ({distinct} cells) within {PORT_REGISTER_REACH_UM:.0f} um of their pins, "
+           f"worst {worst[1]} ({worst[2]}) at {worst[0]:.1f} um")
+
+
+def read_spares(path):
+    rows = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["cluster", "instance", "master", "x_um", "y_um"]:
+            raise RuntimeError(f"{path}: header {header} is not cluster, instance, master, x_um, y_um")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != 5 or plain(fields[1]) in rows:
+                    raise ValueError
+                rows[plain(fields[1])] = (int(fields[0]), fields[2], float(fields[3]), float(fields[4]))
+            except ValueError:
+                raise RuntimeError(f"{path}:{number}: unreadable or repeated row {line.strip()!r}") from None
+    return rows
+
+
+def spare_kind(master):
+    name = master.getName()
+    if is_register(master):
+        return "flops"
+    if name.startswith("BUF"):
+        return "buffers"
+    if name.startswith("TIE"):
+        return "ties"
+    return "logic gates"
+
+
+def distance_to_box(x, y, box):
+    dx = max(box.xMin() - x, 0, x - box.xMax())
+    dy = max(box.yMin() - y, 0, y - box.yMax())
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def check_spares(block, dbu, path):
+    print("-- spare cells", flush=True)
+    table = read_spares(path)
+    spares, clusters, others, standard = {}, {}, collections.Counter(), 0
+    units = {unit: [] for unit in SPARE_UNITS}
+    for inst in block.getInsts():
+        name, master = plain(inst.getName()), inst.getMaster()
+        if not master.isBlock() and not re.match(r"(TAPCELL|FILLER|DECAP)", master.getName()):
+            standard += 1
+        match = re.fullmatch(SPARE_NAME, name)
+        if match:
+            spares[name] = inst
+            clusters.setdefault(int(match.group(1)), []).append(inst)
+        elif name.startswith("spare_"):
+            others[master.getName()] += 1
+        unit = name.split(".", 1)[0]
+        if "." in name and unit in units:
+            units[unit].append(inst)
+
+    # compare the DEF's spare cells with the table
+    absent = sorted(set(table) - set(spares))
+    extra = sorted(set(spares) - set(table))
+    moved = []
+    for name in sorted(set(table) & set(spares)):
+        cluster, master, x, y = table[name]
+        inst = spares[name]
+        cell_x, cell_y = inst.getLocation()
+        if inst.getMaster().getName() != master:
+            moved.append(f"{name} is {inst.getMaster().getName()} (table {master})")
+        elif max(abs(cell_x - x * dbu), abs(cell_y - y * dbu)) > 0.001 * dbu + 1e-6:
+            moved.append(f"{name} at ({um(cell_x, dbu):.3f}, {um(cell_y, dbu):.3f}) um (table {x:.3f}, {y:.3f})")
+        elif cluster != int(re.fullmatch(SPARE_NAME, name).group(1)):
+            moved.append(f"{name} listed in cluster {cluster}")
+    problems = ([f"not in the DEF: {some(absent, 3)}"] if absent else []) + ([f"not in the table: {some(extra, 3)}"] if extra else [])
+    problems += [f"differ: {some(moved, 3)}"] if moved else []
+    added = f"; {sum(others.values())} other instances start with spare_ ({some(f'{count} {master}' for master, count in others.most_common())})" if others else ""
+    report("spares/table", bool(table) and not problems, ("; ".join(problems) if problems else
+           f"{len(spares)} spare cells in {len(clusters)} clusters match the {len(table)} rows of {path} (instances, masters, positions within 1 nm)") + added)
+    if not clusters:
+        report("spares/found", False, "no instance named spare_<cluster>_<kind>_<n> or spare_<cluster>_tie")
+        return
+
+    # check each cluster's mix
+    short, fewest = [], {}
+    for number, cells in sorted(clusters.items()):
+        masters = [inst.getMaster().getName() for inst in cells]
+        lacking = []
+        for label, pattern, least in SPARE_MIX:
+            count = sum(re.match(pattern, master) is not None for master in masters)
+            fewest[label] = min(fewest.get(label, count), count)
+            if count < least:
+                lacking.append(f"{count} {label}")
+        ties = sum(re.match(r"TIE(LO|HI)", master) is not None for master in masters)
+        if ties != 1:
+            lacking.append(f"{ties} tie cells")
+        if lacking:
+            short.append(f"cluster {number} has {', '.join(lacking)}")
+    report("spares/mix", not short, f"{len(short)} of {len(clusters)} clusters short: {some(short, 3)}" if short else
+           f"{len(clusters)} clusters, each with one tie cell, the fewest of each kind in a cluster " + ", ".join(f"{fewest[label]} {label}" for label, _, _ in SPARE_MIX)
+           + " (needed " + ", ".join(str(least) for _, _, least in SPARE_MIX) + ")")
+
+    # check threshold voltage, placement status and the keep-out
+    die = block.getDieArea()
+    size = round(KEEPOUT_UM * dbu)
+    keepout = (die.xMax() - size, die.yMax() - size, die.xMax(), die.yMax())
+    cells = sorted(spares.items())
+    threshold = [f"{name} {inst.getMaster().getName()}" for name, inst in cells if not re.search(r"_ASAP7_75t_[LR]$", inst.getMaster().getName())]
+    report("spares/threshold", not threshold, f"{len(threshold)} spare cells of neither L nor R threshold voltage: {some(threshold)}" if threshold else
+           f"{len(cells)} spare cells of L or R threshold voltage")
+    loose = [f"{name} {inst.getPlacementStatus()}" for name, inst in cells if inst.getPlacementStatus() not in ("FIRM", "FIXED", "LOCKED")]
+    report("spares/status", not loose, f"{len(loose)} spare cells neither fixed nor locked: {some(loose)}" if loose else "every spare cell fixed or locked")
+    inside_keepout = [name for name, inst in cells if inside(inst.getBBox(), keepout)]
+    report("spares/keepout", not inside_keepout, f"{len(inside_keepout)} spare cells in the north-east {KEEPOUT_UM:.0f} um square"
+           + (f": {some(inside_keepout)}" if inside_keepout else ""))
+
+    # trace every spare pin: inputs to the cluster's tie cell, flop clocks to clk_core, outputs open
+    untied, unclocked, driving, inputs = [], [], [], 0
+    for name, inst in cells:
+        tie = f"spare_{re.fullmatch(SPARE_NAME, name).group(1)}_tie"
+        for iterm in inst.getITerms():
+            pin = iterm.getMTerm().getName()
+            if iterm.isInputSignal() and is_register(inst.getMaster()) and pin == "CLK":
+                source, _ = trace_back(iterm, through_clock_gates=True)
+                if source is None or hasattr(source, "getInst") or plain(source.getName()) != "clk_core":
+                    unclocked.append(f"{name}/CLK from {describe(source)}")
+            elif iterm.isInputSignal():
+                inputs += 1
+                driver, port = driver_of(iterm.getNet())
+                if driver is None or plain(driver.getInst().getName()) != tie:
+                    untied.append(f"{name}/{pin} on {describe(port or driver)}")
+            elif iterm.isOutputSignal() and name != tie and iterm.getNet() is not None:
+                net = iterm.getNet()
+                loads = [describe(other) for other in net.getITerms() if not same_pin(other, iterm) and not other.isOutputSignal()]
+                loads += [describe(bterm) for bterm in net.getBTerms()]
+                if loads:
+                    driving.append(f"{name}/{pin} drives {some(loads, 2)}")
+    report("spares/tie_inputs", not untied, f"{len(untied)} of {inputs} spare inputs not on their cluster's tie cell: {some(untied, 3)}" if untied else
+           f"{inputs} spare inputs (flop clocks aside) on their cluster's tie cell")
+    flops = sum(is_register(inst.getMaster()) for _, inst in cells)
+    report("spares/clock", flops > 0 and not unclocked, f"{len(unclocked)} of {flops} spare flops not clocked from clk_core: {some(unclocked, 3)}" if unclocked else
+           f"{flops} spare flops clocked from port clk_core")
+    report("spares/outputs_open", not driving, f"{len(driving)} spare outputs drive pins: {some(driving, 3)}" if driving else "no spare output drives a pin")
+
+    # take the spares' share of the standard cells, taps, fill and decap aside
+    share = 100 * len(spares) / standard if standard else 0.0
+    low, high = SPARE_SHARE_PCT
+    report("spares/share", low <= share <= high, f"{len(spares)} of {standard} standard cells = {share:.2f}% (from {low} to {high}%)")
+
+    # measure every row segment from its nearest cluster centre
+    centres = {}
+    for number, members in clusters.items():
+        points = [centre(inst.getBBox()) for inst in members]
+        centres[number] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    worst = (-1.0, None, None)
+    for row in block.getRows():
+        box = row.getBBox()
+        distance, number = min((distance_to_box(x, y, box), number) for number, (x, y) in centres.items())
+        worst = max(worst, (um(distance, dbu), row.getName(), number))
+    rows = block.getRows()
+    report("spares/rows", bool(rows) and worst[0] <= SPARE_ROW_REACH_UM,
+           f"{len(rows)} row segments, the farthest {worst[1]} at {worst[0]:.1f} um from cluster {worst[2]} (at most {SPARE_ROW_REACH_UM:.0f})")
+
+    # count the spares within reach of each unit
+    width, height = REACH_WINDOW_UM
+    for unit, members in units.items():
+        if not members:
+            report(f"spares/reach/{unit}", False, f"no cell named {unit}.*")
+            continue
+        points = [centre(inst.getBBox()) for inst in members]
+        middle_x = um(sum(x for x, _ in points) / len(points), dbu)
+        middle_y = um(sum(y for _, y in points) / len(points), dbu)
+        x0, x1 = max(middle_x - width / 2 - REACH_MARGIN_UM, um(die.xMin(), dbu)), min(middle_x + width / 2 + REACH_MARGIN_UM, um(die.xMax(), dbu))
+        y0, y1 = max(middle_y - height / 2 - REACH_MARGIN_UM, um(die.yMin(), dbu)), min(middle_y + height / 2 + REACH_MARGIN_UM, um(die.yMax(), dbu))
+        counts = collections.Counter()
+        for _, inst in cells:
+            x, y = centre(inst.getBBox())
+            if x0 <= um(x, dbu) <= x1 and y0 <= um(y, dbu) <= y1:
+                counts[spare_kind(inst.getMaster())] += 1
+        report(f"spares/reach/{unit}", all(counts[kind] >= least for kind, least in REACH_LEAST.items()),
+               f"{len(members)} cells around ({middle_x:.1f}, {middle_y:.1f}) um, window ({x0:.1f}, {y0:.1f}) to ({x1:.1f}, {y1:.1f}) um: "
+               + ", ".join(f"{counts[kind]} {kind}" for kind in REACH_LEAST) + " (at least " + ", ".join(str(least) for least in REACH_LEAST.values()) + ")")
+
+
 def read_sources(path):
     """The chip's feed points from the sign-off configuration's [power] sources: {net: [(layer, x, y)]}."""
     text = open(path).read()
@@ -501,20 +861,34 @@ def check_layers(block, def_text):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design and the flow's settings to the floorplan and scan targets.")
-    parser.add_argument("--def", dest="def_file", default="build/ofdm_acq/3_1_gpl.def", help="placed DEF (3_1_gpl or later)")
-    parser.add_argument("--netlist", default="build/ofdm_acq/1_synth.v", help="synthesized netlist that sized the floorplan")
-    parser.add_argument("--chains", default="build/ofdm_acq/scan_chains.tsv", help="chain, position, instance, clock, polarity")
+    parser.add_argument("--profile", choices=sorted(PROFILES), default="release", help="targets of the release layout or of the compact derivative")
+    parser.add_argument("--def", dest="def_file", default=None, help="placed DEF (3_1_gpl or later; default: the profile's 3_1_gpl.def)")
+    parser.add_argument("--netlist", default=None, help="synthesized netlist that sized the floorplan (default: the profile's 1_synth.v)")
+    parser.add_argument("--chains", default=None, help="chain, position, instance, clock, polarity (default: the profile's scan_chains.tsv)")
+    parser.add_argument("--spares", default=None, help="compact profile: cluster, instance, master, x_um, y_um (default: the profile's spare_cells.tsv)")
     parser.add_argument("--tech-lef", default=None, help="technology LEF of the flow (default: the Makefile's TECH_LEF)")
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts")
     parser.add_argument("--makefile", default="Makefile")
-    parser.add_argument("--power-config", default="signoff/ofdm_acq.toml", help="sign-off configuration whose [power] sources are the feed points")
+    parser.add_argument("--power-config", default=None, help="sign-off configuration whose [power] sources are the feed points (default: the profile's)")
     args = parser.parse_args()
 
-    settings = read_settings(args.flow, args.makefile)
+    # fill the defaults from the profile's results folder
+    profile = PROFILES[args.profile]
+    compact = args.profile == "compact"
+    args.def_file = args.def_file or os.path.join(profile["results"], "3_1_gpl.def")
+    args.netlist = args.netlist or os.path.join(profile["results"], "1_synth.v")
+    args.chains = args.chains or os.path.join(profile["results"], "scan_chains.tsv")
+    args.power_config = args.power_config or profile["power_config"]
+    if compact:
+        args.spares = args.spares or os.path.join(profile["results"], "spare_cells.tsv")
+
+    settings = read_settings(args.flow, args.makefile, args.profile)
     tech_lef = args.tech_lef or settings["tech_lef"]
     cell_lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))) + [os.path.join(PLATFORM, "lef", f"{MACRO_MASTER}.lef")]
     inputs = {"DEF": args.def_file, "netlist": args.netlist, "chains": args.chains, "technology LEF": tech_lef, "flow": args.flow, "Makefile": args.makefile, "power configuration": args.power_config}
-    print("-- inputs", flush=True)
+    if compact:
+        inputs["spares"] = args.spares
+    print("-- inputs" + (" (compact profile)" if compact else ""), flush=True)
     absent = [f"{label} {path}" for label, path in inputs.items() if not path or not os.path.exists(path)]
     absent += [path for path in cell_lefs if not os.path.isfile(path)]
     report("inputs", not absent, f"missing: {', '.join(absent)}" if absent else ", ".join(f"{label} {path}" for label, path in inputs.items()))
@@ -544,11 +918,14 @@ def main():
             cell_area += area
     report("netlist/cells", not unknown and cell_area > 0, f"{len(names)} instances read from {args.netlist}" + (f"; no LEF for {some(sorted(unknown))}" if unknown else ""))
 
-    width = check_outline(block, dbu, cell_area, macro_area)
+    width = check_outline(block, dbu, cell_area, macro_area, args.profile)
     check_keepout(block, dbu)
-    check_pins(block, dbu, width)
-    check_macros(block, dbu)
-    check_chains(block, args.chains)
+    check_pins(block, dbu, width, profile["east_pin_top"])
+    check_macros(block, dbu, settings if compact else None)
+    check_chains(block, args.chains, spares=compact)
+    if compact:
+        check_port_registers(block, dbu)
+        check_spares(block, dbu, args.spares)
     check_feed_points(block, dbu, args.power_config)
     check_layers(block, def_text)
     return finish()
