@@ -261,3 +261,76 @@ are in the ECO configuration's extra bench, and the main runs check bits 12 to 1
      - Released cells stay locked while the new ones are legalized, and only nets whose pins changed lose their wires.
      - The ``frozen`` check against release 1.0's final layout, with goals on the cells moved, resized and added and the
        nets routed again (``runs/eco_release_1_1.rst``).
+
+Compact derivative (release 2.0)
+--------------------------------
+
+These rows come from reading the requirements, the derivative's plan and the released block's records, and working
+cases through them. Rows D6 and D7 came up later, while the grid was derived and the port registers were placed. The
+figures of the covering runs go in ``runs/compact.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Static IR was judged against the whole 2.5%. On the 299.9 x 199.9 um die the released feed offsets leave 35 feeds
+       a rail, against 54 on VDD and 48 on VSS before, so each feed carries 2.35 mW instead of 1.52 and 1.71 mW. The
+       released grid then scales to about 2.2%, which with the chip grid's 0.80% on VSS makes 3.0%.
+     - serious
+     - Each rail stays at or under 1.70%, a goal in the derivative's sign-off configuration. The feed offsets are new, M5
+       and M6 are made denser where the IR map shows the drop, and IR is run before routing.
+     - The sign-off's ``ir`` check on the routed derivative with the goal on ``ir_drop_pct``, each rail's figure in
+       ``runs/compact.rst``, and the chip's share in the integration notes.
+   * - D2
+     - A first plan moved the channel logic into the 28 um south band. The band has 8,250 um2 (19,000 um2 in release 1.0),
+       so at 0.6 density it holds about 4,950 um2 of cells, 54% of them, and the read logic would sit 100 um and more
+       below the ``rd_out`` pins, beyond the read path's budget.
+     - serious
+     - The read side stays in the channels near ``rd_out``. Channels of 12 um and a 19 um west band make the row fit,
+       and ``diff_prod``, the output FIFO and the east port registers take the column below the keep-out.
+     - Placed timing of the memory read paths (critical paths in ``runs/compact.rst``), the floorplan check of the port
+       registers' distances, and the congestion map at global route (``runs/compact_congestion.png``).
+   * - D3
+     - Spare clusters spaced by distance alone give about 40 flops and 40 buffers over the die, and only 2 to 4 of each
+       within release 1.1's 60 x 54 um change window, where that change needed 4 flops and 8 hold pads.
+     - moderate
+     - Spares are about 1% of the cells, each cluster has at least two flops and four buffers, and clusters are denser
+       near the sequencer, the status registers and the ring node.
+     - The cluster table ``runs/compact_spare_cells.tsv``, and the floorplan check, which counts the spares within reach
+       of each of those units and measures every row's distance to a cluster.
+   * - D4
+     - Sorting the hold endpoints by class misses the main cause. Of release 1.0's 4,487 hold buffers, 2,175 come from
+       the 15 ps target that covers global routing's estimate.
+     - moderate
+     - Global routing's hold estimate is calibrated against extraction, hold is repaired to a smaller target before
+       routing and the rest is padded on the extracted database. The classes that remain are then fixed at their cause.
+     - The hold buffer count by class before and after, and hold slack at the fast corner with ``scan_en`` free and
+       held, in ``runs/compact.rst``.
+   * - D5
+     - With the east pins kept below y = 195 um as in release 1.0, eight ``fft_out`` pins would stand beside the keep-out,
+       where M4 is barred.
+     - moderate
+     - The east pins end below 166 um, and the ``plc_*`` pins sit above the last channel.
+     - The floorplan check of pin sides and of the keep-out.
+   * - D6
+     - The plan's feed pattern, VSS 20 um east of VDD on a 40 um pitch, cannot give both rails a feed within 20 um of the
+       west and of the east edge of a 299.9 um die. The released offsets leave the first VSS column at 40 um and the last
+       VDD column about 40 um from the east edge. Any other offset brings both rails within 20 um of the west edge only
+       with a column at x = 0, and the other rail's last column then stands about 40 um from the east edge.
+     - moderate
+     - VDD at x = 3 + 40i and VSS at x = 17 + 40i, on the same rows y = 20 + 40j.
+     - The floorplan check's feed-point test (every point on a strap of its own net), and the sign-off's ``ir`` check.
+   * - D7
+     - ``fft_out_ready`` and ``fft_bin_valid`` reach their first registers through logic (the output FIFO's handshake and
+       a synchronous-reset gate). A rule that follows only buffers and inverters finds no register for them and leaves
+       their registers wherever placement puts them.
+     - moderate
+     - For such an input the rule takes the registers of the fewest logic levels, up to three (``fft_out_valid`` and
+       ``diff_prod``'s ``port_valid``).
+     - The floorplan check's port-register test, which applies the same rule and fails on a port without a register.

@@ -7,7 +7,9 @@ along its north edge and its logic in a band along the south edge. This guide gi
 to place, feed, clock, time and test a copy. It covers release 1.0 (commit 2b4b28c) and release
 1.1, which is release 1.0 with one functional ECO (section Releases). The figures come from release
 1.0's routed block in ``build/rel`` (run 14, commit 3a76e80) unless a table names another run. Its
-layout is that of run 13, which the release run built again with the same figures.
+layout is that of run 13, which the release run built again with the same figures. Release 2.0, a
+smaller layout of release 1.1, differs in the ways that section Compact derivative (release 2.0)
+gives.
 
 Releases
 --------
@@ -454,3 +456,145 @@ Release 1.1 adds four scan flops: one to chain 1 and two to chain 2 (``clk_core`
 15 (``clk_ring``). Chains 1 and 2 then hold 758 flops and chain 15 holds 526, so chains 1 and 15
 deliver their data true at ``scan_out``, not inverted. Take each release's test patterns from its
 own ``scan_chains.tsv``.
+
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 is release 1.1's function laid out again in a smaller die, with the port registers at
+their pins and spare cells in the base layers. The cell is still ``ofdm_acq``, with release 1.1's
+ports, interfaces, port budgets, register ring and test (``ID`` reads 0xAC02), so the rules above
+hold for it. Its outline, positions, views and figures are its own. ``make compact`` builds it into
+``build/ofdm_acq_compact/``, and the positions below come from the floorplan of its first run (c1).
+The clocks' insertion delays and each rail's IR drop are in ``runs/compact.rst``, and the figures in
+the sections above are the releases'.
+
+The die is 299.865 x 199.910 um (59,946.0 um2, against 78,153.9 um2 for releases 1.0 and 1.1). The
+nine SRAMs stand in one row along the north edge above a south logic band of about 29 um. The
+keep-out is the 30 x 30 um square at x = 269.865 to 299.865 um and y = 169.910 to 199.910 um in R0,
+under the same rules as in the releases. You can place a copy in R0, MX, MY or R180 as before, and a
+mirror now maps x to 299.865 - x and y to 199.910 - y. The die is again not a whole number of M4 or
+M5 pitches, so take the pin centres of a mirrored copy from its abstract.
+
+Pins keep their edges, layers and order, in new spans. In R0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Ports
+     - Position (um)
+   * - West, M4
+     - front-end
+     - ``fe_corr_toggle``, ``fe_corr_timing``, ``fe_corr_phase``, then ``clk_smp``,
+       ``rst_smp_n``, ``fe_smp_valid``, ``fe_smp_i``, ``fe_smp_q``
+     - y = 4 to 60, then 70 to 193.9, ``clk_smp`` at y = 70
+   * - East, M4
+     - FFT
+     - ``fft_bin_valid``, ``fft_bin_index``, ``fft_bin_i``, ``fft_bin_q``, then
+       ``fft_out_ready``, ``fft_out_valid``, ``fft_out_sop``, ``fft_out_i``, ``fft_out_q``
+     - y = 4 to 84, then 88 to 164
+   * - North, M5
+     - PLC decoder
+     - ``plc_valid``, ``plc_bin``, ``plc_score``, ``plc_symbol``
+     - x = 225.8 to 255.8
+   * - South, M5
+     - ring, clocks, resets, test
+     - ``rst_core_n``, ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_id``, ``ring_out_*``,
+       then ``clk_core``, then ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - x = 10 to 145.9, ``clk_core`` at x = 149.9, then 153.9 to 289.9
+
+The SRAMs keep the releases' orientations, all at y = 31.050 um in R0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x (um)
+   * - ``u_smp_buffer.u_bank0.u_ram``
+     - R180
+     - 19.008
+   * - ``u_smp_buffer.u_bank1.u_ram``
+     - MX
+     - 51.354
+   * - ``u_smp_buffer.u_bank2.u_ram``
+     - R180
+     - 73.386
+   * - ``u_smp_buffer.u_bank3.u_ram``
+     - MX
+     - 105.732
+   * - ``u_cp_corr.u_terms.u_ram``
+     - R180
+     - 127.764
+   * - ``u_pilot_track.u_hist0.u_ram``
+     - R180
+     - 160.110
+   * - ``u_pilot_track.u_hist1.u_ram``
+     - MX
+     - 192.456
+   * - ``u_plc_search.u_score0.u_ram``
+     - R180
+     - 214.488
+   * - ``u_plc_search.u_score1.u_ram``
+     - MX
+     - 246.834
+
+The M7 straps take the chip's feed at 40 points on each rail, eight columns of five, where the
+releases had 54 on VDD and 48 on VSS. In R0 VSS lies 14 um east of VDD, so in MY and R180 it lies
+14 um west of it, and a chip pattern of feed points fits a mirrored copy only if it is mirrored
+with it. For i = 0 to 7 and j = 0 to 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - VDD feed points (um)
+     - VSS feed points (um)
+   * - R0
+     - (3 + 40i, 20 + 40j)
+     - (17 + 40i, 20 + 40j)
+   * - MY
+     - (16.865 + 40i, 20 + 40j)
+     - (2.865 + 40i, 20 + 40j)
+   * - MX
+     - (3 + 40i, 19.91 + 40j)
+     - (17 + 40i, 19.91 + 40j)
+   * - R180
+     - (16.865 + 40i, 19.91 + 40j)
+     - (2.865 + 40i, 19.91 + 40j)
+
+The clock tree is built as in the releases, with the SRAM branch ahead of the registers, so balance
+the chip's tree to the registers' mean at ``clk_core`` as before.
+
+The derivative's sign-off holds each rail's static drop at or under 1.70%, so the chip's grid keeps
+0.80% (5.6 mV) of the 2.5% on each rail. On VDD that is less than the 1.04% that the releases leave.
+
+Each copy needs the derivative's own views. They name the cell ``ofdm_acq`` like the releases'
+views, so a chip reads one release only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Abstract
+     - ``views/ofdm_acq_compact.lef``
+   * - Timing models
+     - ``views/ofdm_acq_compact_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Layout, netlist, parasitics, constraints
+     - ``8_final.gds``, ``8_final.v``, ``8_final*.spef``, ``8_final.sdc`` in ``build/ofdm_acq_compact``
+   * - Scan chains
+     - ``build/ofdm_acq_compact/scan_chains.tsv``
+   * - Spare cells
+     - ``runs/compact_spare_cells.tsv``
+
+``make compact`` writes the abstract and the timing models to ``build/ofdm_acq_compact/views/``, and
+``make compact-views-update`` copies them into ``views/``. Take the scan chains' lengths and
+polarities from the derivative's own ``scan_chains.tsv``.
+
+The spare cells are there for a later change in the metal layers. The table lists every cluster's
+cells (instances named ``spare_*``) with their masters and positions. A spare flop is an SDFHx1
+clocked by ``clk_core`` and hung on its tree. Its other inputs are tied low, it has no reset and it
+is on no scan chain, so a change that uses one resets it through a spare gate on D. Every other
+spare input is tied low through its cluster's TIELOx1, and every spare output is open.

@@ -316,6 +316,97 @@ The ``clk_core`` pin sits at the middle of the south edge. The tree's trunk runs
 channel. The macros' clock pins hang on their own branch, balanced about 100 ps ahead of the registers at SS. Port registers
 on all three sides stay within 45 ps of the mean. The tree is built at the slow corner and checked at all three.
 
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 lays out release 1.1's function (``ID`` 0xAC02) again in a 3:2 die of at most 60,000 um2, with port registers
+at their pins and spare cells. Its floorplan is its own, and its later stages are release 1.0's scripts.
+
+The memories, 166.6 um tall, take 618 whole rows under the core's top, above a south band of 107 rows (28.9 um with
+their 1 um halo). The core is inset by 2 um on the row and site grid, and the width is 1.5 times the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 2.0
+   * - Die
+     - 342.39 x 228.26 um, 78,153.9 um2
+     - 299.865 x 199.910 um, 59,946.0 um2 (23% less)
+   * - Core
+     - 338.31 x 224.10 um
+     - (2.052, 2.160) to (297.864, 197.910) um, 57,905.2 um2
+   * - (Cells + macros) / core after synthesis
+     - 50.1%
+     - 65.6% (7,484.8 + 30,482.8 um2)
+
+The macros keep release 1.0's order by data flow and its orientations, flush with the core's top at y = 31.050 um and
+85% of its height. The 30 x 30 um keep-out at the north-east corner, with no cells and no routing on M1 to M5, lies over
+their east end, so the row must end west of it. It ends at x = 267.164 um with a 19 um west band, 12 um channels (10 um
+placeable) for the facing pairs and for C, and 1.68 um between backs, where no row fits.
+
+.. table::
+
+   ===========  ======  ======  ======  =======  =======  =======  =======  =======  =======
+   Macro        B0      B1      B2      B3       C        H0       H1       S0       S1
+   Orientation  R180    MX      R180    MX       R180     R180     MX       R180     MX
+   x (um)       19.008  51.354  73.386  105.732  127.764  160.110  192.456  214.488  246.834
+   ===========  ======  ======  ======  =======  =======  =======  =======  =======  =======
+
+A memory has 94 pins on M4 along its long edge (39 ``rd_out``, 39 ``wd_in``, 11 address, ``we``, ``ce``, ``clk`` and
+supplies), and a channel serves two such edges. The read side (bank muxes and captures, score and history
+read-modify-writes) stays in the channels near ``rd_out``, 100 um and more above the south band. The column of about
+30 x 139 um below the keep-out takes ``diff_prod``, the output FIFO and the east port registers.
+
+Pins keep release 1.0's edges, layers and order, with the east pins below the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span (um)
+   * - West, M4
+     - ``fe_corr_*``, then ``clk_smp``, ``rst_smp_n``, ``fe_smp_*``
+     - y = 4 to 60, 70 to 193.9
+   * - East, M4
+     - ``fft_bin_*``, then ``fft_out_ready``, ``fft_out_*``
+     - y = 4 to 84, 88 to 164
+   * - North, M5
+     - ``plc_*``, centred on the S0 and S1 channel
+     - x = 225.8 to 255.8
+   * - South, M5
+     - resets and ``ring_*``, ``clk_core``, ``scan_*``
+     - x = 10 to 145.9, 149.9, 153.9 to 289.9
+
+M7 runs through 40 feed points a rail, VDD at (3 + 40i, 20 + 40j) um and VSS at (17 + 40i, 20 + 40j) um with i = 0 to 7
+and j = 0 to 4. The rails stand 14 and 26 um apart in turn, since no 20 um interleave gives both a feed within 20 um of the
+west and the east edge. The other layers and pitches are as released. Each rail's static drop must stay at or under 1.70%,
+a goal on ``ir_drop_pct`` in the derivative's sign-off configuration, and M5 and M6 are made denser where the IR map shows
+the drop.
+
+The clock tree is built as released, with the memories about 100 ps ahead of the registers' mean at SS and the port
+registers within 45 ps of it. The farthest register is about 344 um from ``clk_core`` (395 um in release 1.0).
+
+The first register behind every ``fe_*``, ``fft_*`` and ``plc_*`` input and the last before every such output must lie
+within 30 um of its pin, from the flop's centre, as the floorplan check measures it. The floorplan fixes each on the free
+site nearest its pin before any other cell. Registers are traced through buffers and inverters, or for an input with
+logic before them (``fft_bin_valid``, ``fft_out_ready``) taken at the fewest logic levels, up to three. In run c1 the 188
+port registers lie at most 12.4 um from their pins (100 to 287 um in release 1.0).
+
+Spare cells come in clusters of 16 LVT cells (two SDFHx1, four BUFx2, two each of INVx1, NAND2x1 and NOR2x1, one each of
+AO22x1, OA21x2 and XOR2x1, and a TIELOx1 that ties every input low), fixed outside the keep-out before any signal cell.
+Clusters stand at most 30 um apart along the middle of the south band and 42 um apart up the west band, the channels and
+the column, so that no row is more than about 20 um from one. Extra clusters at the sequencer, the status registers and
+the ring node let a change like release 1.1's (4 flops, 142 logic cells and 8 hold pads within 60 x 54 um) find enough
+spares within 30 um of its window. Spare flops are clocked by ``clk_core``, have no reset and are on no scan chain. Run
+c1 has 608 spare cells in 38 clusters (``runs/compact_spare_cells.tsv``), about 1% of the cells, without the extra ones.
+
+Hold repair is calibrated. The derivative compares global routing's hold estimate with extraction on its own routed run,
+endpoint by endpoint at the fast corner. It then repairs to a target below 15 ps before routing, pads the rest on the
+extracted database, and keeps at least 10 ps with ``scan_en`` free and held.
+
 Scan
 ----
 
