@@ -309,6 +309,11 @@ paths:
 	done; \
 	test $$failed -eq 0
 
+# Hold buffers of a stage by the class of endpoint that they pad: make hold-classes RESULTS=FOLDER STAGE=8_final
+.PHONY: hold-classes
+hold-classes: $(RESULTS)/$(STAGE).odb flow/hold_classes.tcl
+	$(call pnr_stage_env,hold_classes_$(STAGE),STAGE=$(STAGE) HOLD_CLASSES=$(RESULTS)/hold_classes_$(STAGE).tsv,flow/hold_classes.tcl)
+
 # checks on every landing (kept beside the constraints)
 -include ci.mk
 include eco/eco.mk

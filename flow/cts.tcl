@@ -132,6 +132,11 @@ dict for {source_name clock_pins} $memory_sources {
 }
 detailed_placement
 
+# a layout's own step once the tree is built, such as the compact derivative's scan order
+if {[info exists ::env(POST_TREE_TCL)]} {
+  source $::env(POST_TREE_TCL)
+}
+
 # time against the tree from here on, then repair setup at the slow corner and hold at the fast one
 # Read the constraints again once wires are estimated: the port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1

@@ -60,14 +60,17 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
+set spare_nets [lmap net [$block getNets] { expr {[string match spare_*_low [$net getName]] ? $net : [continue]} }]
+foreach net $spare_nets {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }
-foreach net [$block getNets] {
-  if {[string match spare_*_low [$net getName]]} {
-    odb::dbNet_destroy $net
-  }
+foreach net $spare_nets {
+  odb::dbNet_destroy $net
 }
 write_verilog -remove_cells {TAPCELL*} $::env(RESULTS)/3_1_gpl_equiv.v

@@ -7,14 +7,15 @@ COMPACT_HASHES := $(COMPACT_RESULTS)/hashes
 COMPACT_FLOW := flow/compact
 
 # Hold kept in hand at the fast corner before routing and on the routed database, in ps
-COMPACT_HOLD_MARGIN ?= 15.0
+COMPACT_HOLD_MARGIN ?= 5.0
 COMPACT_HOLD_MARGIN_ECO ?= 10.0
-COMPACT_ENV = RESULTS=$(COMPACT_RESULTS) HOLD_MARGIN=$(COMPACT_HOLD_MARGIN) HOLD_MARGIN_ECO=$(COMPACT_HOLD_MARGIN_ECO)
+COMPACT_ENV = RESULTS=$(COMPACT_RESULTS) HOLD_MARGIN=$(COMPACT_HOLD_MARGIN) HOLD_MARGIN_ECO=$(COMPACT_HOLD_MARGIN_ECO) \
+  POST_TREE_TCL=$(COMPACT_FLOW)/post_tree.tcl
 
 # stage logs of the derivative go beside its results
 $(COMPACT_RESULTS)/%: LOGS = $(COMPACT_LOGS)
 
-.PHONY: compact-synth compact-floorplan compact-place-gpl compact-place compact-cts compact-groute compact-route \
+.PHONY: compact-hold-gap compact-synth compact-floorplan compact-place-gpl compact-place compact-cts compact-groute compact-route \
   compact-eco compact compact-views compact-views-update compact-views-check compact-checks-final compact-signoff \
   compact-ci-flow compact-picture
 
@@ -39,7 +40,7 @@ $(COMPACT_RESULTS)/2_floorplan.odb $(COMPACT_RESULTS)/2_floorplan.def $(COMPACT_
 # $(call compact_stage,STAGE,SCRIPT,INPUT,OUTPUTS,LOG)
 define compact_stage
 $(COMPACT_HASHES)/$(1): $(COMPACT_RESULTS)/$(3) $(SDC_FUNC) flow/$(2) flow/scan_stitch.tcl flow/clocks.tcl flow/checks.tcl \
-                        flow/setup.tcl flow/metrics.tcl FORCE
+                        flow/setup.tcl flow/metrics.tcl $(COMPACT_FLOW)/scan_order.tcl $(COMPACT_FLOW)/post_tree.tcl FORCE
 	$$(call update_hash,$(PNR_DONT_USE) $(COMPACT_HOLD_MARGIN) $(COMPACT_HOLD_MARGIN_ECO))
 
 $(addprefix $(COMPACT_RESULTS)/,$(4)) &: $(COMPACT_HASHES)/$(1)
@@ -48,7 +49,7 @@ endef
 
 $(eval $(call compact_stage,place_gpl,place_gpl.tcl,2_floorplan.odb,3_1_gpl.odb 3_1_gpl.def 3_1_gpl.v 3_1_gpl_equiv.v scan_chains.tsv,c3_1_gpl))
 $(eval $(call compact_stage,place,place.tcl,3_1_gpl.odb,3_place.odb 3_place.def,c3_place))
-$(eval $(call compact_stage,cts,cts.tcl,3_place.odb,4_cts.odb 4_cts.def,c4_cts))
+$(eval $(call compact_stage,cts,cts.tcl,3_place.odb,4_cts.odb 4_cts.def scan_chains_ordered.tsv,c4_cts))
 $(eval $(call compact_stage,groute,groute.tcl,4_cts.odb,5_groute.odb 5_groute.def 5_groute.guide,c5_groute))
 $(eval $(call compact_stage,route,route.tcl,5_groute.odb,6_route.odb 6_route.def,c6_route))
 $(eval $(call compact_stage,eco,eco.tcl,6_route.odb,7_eco.odb 7_eco.def,c7_eco))
@@ -130,7 +131,7 @@ compact-views-check: compact-views $(foreach corner,$(CORNERS_VIEWS),$(COMPACT_V
 compact-checks-final: $(COMPACT_RESULTS)/8_final.gds
 	@failed=0; \
 	python3 scripts/check_floorplan.py --profile compact --def $(COMPACT_RESULTS)/8_final.def \
-	  --netlist $(COMPACT_RESULTS)/1_synth.v --chains $(COMPACT_RESULTS)/scan_chains.tsv \
+	  --netlist $(COMPACT_RESULTS)/1_synth.v --chains $(COMPACT_RESULTS)/scan_chains_ordered.tsv \
 	  --spares $(COMPACT_RESULTS)/spare_cells.tsv --power-config signoff/$(COMPACT_NAME).toml || failed=1; \
 	python3 scripts/check_gds_layers.py $(COMPACT_RESULTS)/8_final.gds || failed=1; \
 	python3 scripts/check_slvt.py $(COMPACT_RESULTS)/8_final.def || failed=1; \
@@ -146,7 +147,7 @@ compact-signoff: compact
 	$(MAKE) --no-print-directory compact-checks-final || { echo "== compact-signoff: a check of the layout failed"; failed=1; }; \
 	$(MAKE) --no-print-directory compact-views-check || { echo "== compact-signoff: a view differs from the layout"; failed=1; }; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk scan-sim four-state \
-	  SCAN_SIM_NETLIST=$(COMPACT_RESULTS)/8_final.v SCAN_SIM_CHAINS=$(COMPACT_RESULTS)/scan_chains.tsv \
+	  SCAN_SIM_NETLIST=$(COMPACT_RESULTS)/8_final.v SCAN_SIM_CHAINS=$(COMPACT_RESULTS)/scan_chains_ordered.tsv \
 	  SCAN_SIM_OUT=build/scan_sim/compact FOUR_STATE_RTL=$(ECO_SRC)/rtl FOUR_STATE_TB=$(ECO_SRC)/tb \
 	  FOUR_STATE_OUT=build/four_state/compact \
 	  || { echo "== compact-signoff: the scan shift or four-state run failed"; failed=1; }; \
@@ -160,6 +161,16 @@ compact-ci-flow: $(COMPACT_RESULTS)/3_1_gpl.def
 	  --spares $(COMPACT_RESULTS)/spare_cells.tsv --power-config signoff/$(COMPACT_NAME).toml
 
 # picture of a stage's DEF of the derivative: make compact-picture STAGE=3_place
+compact-picture: LOGS = $(COMPACT_LOGS)
 compact-picture: $(COMPACT_RESULTS)/$(STAGE).def
 	$(call run_stage,c_picture_$(STAGE),env QT_QPA_PLATFORM=offscreen RESULTS=$(COMPACT_RESULTS) STAGE=$(STAGE) \
 	  $(VIEWER) flow/picture.tcl)
+
+# Hold per endpoint before routing (global-route estimate) against after it (extraction), by class
+compact-hold-gap: $(COMPACT_RESULTS)/5_groute.odb $(COMPACT_RESULTS)/6_route.odb flow/hold_gap.tcl
+	@mkdir -p $(COMPACT_RESULTS)/hold_gap
+	$(call pnr_stage_env,c_hold_gap_estimated,RESULTS=$(COMPACT_RESULTS) STAGE=5_groute HOLD_GAP_PARASITICS=estimated \
+	  HOLD_GAP_TABLE=$(COMPACT_RESULTS)/hold_gap/estimated.tsv,flow/hold_gap.tcl)
+	$(call pnr_stage_env,c_hold_gap_extracted,RESULTS=$(COMPACT_RESULTS) STAGE=6_route HOLD_GAP_PARASITICS=extracted \
+	  HOLD_GAP_TABLE=$(COMPACT_RESULTS)/hold_gap/extracted.tsv HOLD_GAP_REFERENCE=$(COMPACT_RESULTS)/hold_gap/estimated.tsv,flow/hold_gap.tcl)
+compact-hold-gap: LOGS = $(COMPACT_LOGS)

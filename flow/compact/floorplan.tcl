@@ -142,8 +142,9 @@ foreach layer {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
 }
 
-# end the rows under the keep-out one halo short of it
-set row_end_x [um [expr {$die_width - $keepout - $halo}]]
+# End the rows beside the keep-out at the last macro's halo: the keep-out's own halo would leave a
+# 0.7 um sliver of sites there that no cell uses and no spare cluster can serve.
+set row_end_x [um [expr {$macro_row_end + $halo}]]
 set row_top_y [um [expr {$die_height - $keepout - $halo}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -206,8 +207,11 @@ set plc_middle [expr {($plc_channel_x0 + $plc_channel_x1) / 2}]
 set pins 0
 incr pins [spread_pins west M4 {fe_corr_toggle fe_corr_timing fe_corr_phase} 4.0 60.0]
 incr pins [spread_pins west M4 {clk_smp rst_smp_n fe_smp_valid fe_smp_i fe_smp_q} 70.0 [expr {$die_height - 6.0}]]
-incr pins [spread_pins east M4 {fft_bin_valid fft_bin_index fft_bin_i fft_bin_q} 4.0 84.0]
-incr pins [spread_pins east M4 {fft_out_ready fft_out_valid fft_out_sop fft_out_i fft_out_q} 88.0 $east_top]
+incr pins [spread_pins east M4 {fft_bin_valid fft_bin_index fft_bin_i fft_bin_q} 4.0 100.0]
+# The output registers are also the first registers behind fft_out_ready, so each must lie within
+# 30 um of its own pin and of fft_out_ready's: the group spans 44 um, and a register stands between.
+incr pins [spread_pins east M4 {fft_out_ready fft_out_valid fft_out_sop fft_out_i fft_out_q} \
+  [expr {$east_top - 44.0}] $east_top]
 incr pins [spread_pins north M5 {plc_valid plc_bin plc_score plc_symbol} \
   [expr {$plc_middle - 15.0}] [expr {min($plc_middle + 15.0, $die_width - $keepout - 1.0)}]]
 set middle [expr {$die_width / 2}]
@@ -231,7 +235,17 @@ source $flow_dir/scan_swap.tcl
 
 # Port registers and spare cells take their sites before any signal cell is placed.
 legal_sites_init
+
+# Trial placements of this floorplan put the sequencer, the status registers and the ring node in the
+# band between x = 47 and 152 um, the sequencer wandering most from run to run. Two lines of clusters
+# 15 um apart across that stretch, in place of the band's middle line, keep the spares of a change
+# like release 1.1's within reach of each of them.
 set dense_spares {}
+foreach y {7.0 25.0} {
+  for {set x 55.0} {$x <= 160.0} {set x [expr {$x + 15.0}]} {
+    lappend dense_spares [list $x $y]
+  }
+}
 source [file dirname [info script]]/port_registers.tcl
 source [file dirname [info script]]/spares.tcl
 

@@ -10,14 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -spacing 2.58 -offset 2.0
+# M5 at half the released pitch: the first IR run (run c1) read the worst drop of both rails in the
+# channels whose width holds no M7 feed column, where the 5.4 um pitch leaves two straps a rail to carry
+# the read side's current down to the rails.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.7 -spacing 1.23 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -spacing 2.412 -offset 2.0
 
 # M7 runs through the chip's feed points, 40 um apart on each rail: VDD at x = 3 + 40i and VSS at
-# x = 17 + 40i from the die origin. The released offsets (20 and 40) leave the smaller die's east
-# 20 um without VSS and its west 20 um without either rail, and no 20 um interleave can give both
-# rails a feed within 20 um of the west and east edges on a 299.9 um die. The offset counts from the
-# core's west edge to a strap's middle.
+# x = 17 + 40i from the die origin. On this 299.9 um die the released offsets (20 and 40) leave the
+# west 20 um without VSS and the east 20 um without VDD, and no 20 um interleave gives both rails a
+# feed within 20 um of both edges. The offset counts from the core's west edge to a strap's middle.
 set m7_width 0.64
 set vdd_x 3.0
 set vss_x 17.0

@@ -33,8 +33,12 @@ set column_top [expr {$die_height - $keepout - $halo}]
 set column_x0 [expr {$macro_row_end + $halo}]
 set centres {}
 
-# south band: one line of clusters along the middle of the band
+# south band: one line of clusters along the middle of the band, but where the extra clusters stand
+set dense_xs [lmap point $dense_spares { lindex $point 0 }]
 foreach x [spread $core_x0 $core_x1 30.0] {
+  if {[llength $dense_xs] && $x > [tcl::mathfunc::min {*}$dense_xs] - 10.0 && $x < [tcl::mathfunc::max {*}$dense_xs] + 10.0} {
+    continue
+  }
   lappend centres [list $x [expr {($core_y0 + $band_top) / 2}]]
 }
 
@@ -85,6 +89,16 @@ foreach centre $centres {
       incr spare_cells
     }
   }
+
+  # Keep repair off the tie net and the gates, which it would otherwise split and buffer. The flops
+  # stay free, since the tree builder must move their clock pins onto its leaves.
+  foreach iterm [$low getITerms] {
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $low setDoNotTouch 1
   incr cluster
 }
 puts [format "floorplan: %d spare cells in %d clusters" $spare_cells $cluster]
