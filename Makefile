@@ -71,7 +71,7 @@ define run_stage
 	@mkdir -p $(LOGS)
 	@echo "== $(1): $(2)"
 	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(floorplan|scan_swap|scan_stitch|place_gpl|place|cts|clocks|groute|route|eco|finish|views|abstract|views_check|metrics|stage|synth_report|tech_lef|checks|picture|equiv|gds|groute_hold|eco_hold|memory_hold):' $(LOGS)/$(1).log; \
+	  grep -E '^(floorplan|scan_swap|scan_stitch|place_gpl|place|cts|clocks|groute|route|eco|finish|views|abstract|views_check|metrics|stage|synth_report|tech_lef|checks|picture|equiv|gds|groute_hold|eco_hold|memory_hold|port_hold|post_tree|scan_order|hold_classes|hold_gap):' $(LOGS)/$(1).log; \
 	  echo "== $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(LOGS)/$(1).log"; \
 	  if [ $$status -ne 0 ]; then tail -n 30 $(LOGS)/$(1).log; exit $$status; fi
 endef
@@ -239,12 +239,12 @@ views-check: views $(foreach corner,$(CORNERS_VIEWS),$(VIEWS_CHECK)/$(corner)_fl
 
 # Sign-off: the flow to GDS and views from this checkout, every check of the sign-off configuration in
 # both modes, then the project's own checks of the routed block; then the same for the ECO layout of
-# release 1.1 (eco/eco.mk)
+# release 1.1 (eco/eco.mk) and for the compact layout of release 2.0 (flow/compact/compact.mk)
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-signoff: finish eco
+signoff: finish eco compact
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  || { echo "== signoff: the sign-off run failed"; failed=1; }; \
@@ -254,6 +254,7 @@ signoff: finish eco
 	  SCAN_SIM_NETLIST=$(RESULTS)/8_final.v SCAN_SIM_CHAINS=$(RESULTS)/scan_chains.tsv \
 	  || { echo "== signoff: the scan shift or four-state run failed"; failed=1; }; \
 	$(MAKE) --no-print-directory eco-signoff || { echo "== signoff: the sign-off of the ECO layout failed"; failed=1; }; \
+	$(MAKE) --no-print-directory compact-signoff || { echo "== signoff: the sign-off of the compact layout failed"; failed=1; }; \
 	test $$failed -eq 0
 
 # CI: synthesis through global placement, then equivalence of that netlist with the RTL
@@ -309,10 +310,15 @@ paths:
 	done; \
 	test $$failed -eq 0
 
-# Hold buffers of a stage by the class of endpoint that they pad: make hold-classes RESULTS=FOLDER STAGE=8_final
+# Hold buffers of a built stage by the class of endpoint that they pad:
+# make hold-classes HOLD_RESULTS=FOLDER STAGE=8_final
+HOLD_RESULTS ?= $(RESULTS)
 .PHONY: hold-classes
-hold-classes: $(RESULTS)/$(STAGE).odb flow/hold_classes.tcl
-	$(call pnr_stage_env,hold_classes_$(STAGE),STAGE=$(STAGE) HOLD_CLASSES=$(RESULTS)/hold_classes_$(STAGE).tsv,flow/hold_classes.tcl)
+hold-classes: LOGS = $(HOLD_RESULTS)/logs
+hold-classes:
+	@test -f $(HOLD_RESULTS)/$(STAGE).odb || { echo "hold-classes: no $(HOLD_RESULTS)/$(STAGE).odb"; exit 1; }
+	$(call pnr_stage_env,hold_classes_$(STAGE),RESULTS=$(HOLD_RESULTS) STAGE=$(STAGE) \
+	  HOLD_CLASSES=$(HOLD_RESULTS)/hold_classes_$(STAGE).tsv,flow/hold_classes.tcl)
 
 # checks on every landing (kept beside the constraints)
 -include ci.mk

@@ -2,11 +2,11 @@
 
 SIGNOFF_CONFIG := signoff/ofdm_acq.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-eco ci-flow ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-eco ci-flow ci-early ci-floorplan ci-compact
 RESULTS ?= build/ofdm_acq
 PLACED_DEF := $(RESULTS)/3_1_gpl.def
 
-.PHONY: ci ci-signoff ci-eco ci-early ci-floorplan checks-final
+.PHONY: ci ci-signoff ci-eco ci-early ci-floorplan ci-compact checks-final
 
 # Run every step, even after a failure, and count them
 ci:
@@ -29,6 +29,12 @@ ci-signoff:
 # the ECO of release 1.1: its patches applied to a copy, then its configuration's lock, design and bench
 ci-eco: eco-src
 	signoff run signoff/ofdm_acq_eco.toml --only lock,design,bench --out build/signoff_ci_eco -j $(THREADS)
+
+# the compact derivative: its configuration's lock, its flow through global placement with the early
+# sign-off and the floorplan check, and the equivalence of that netlist with release 1.1's RTL
+ci-compact: eco-src
+	signoff run signoff/ofdm_acq_compact.toml --only lock --out build/signoff_ci_compact -j $(THREADS)
+	$(MAKE) --no-print-directory compact-ci-flow compact-equiv
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early -j $(THREADS)

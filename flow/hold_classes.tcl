@@ -62,7 +62,8 @@ proc pad_class {inst port_flops} {
 }
 
 # Hold buffers go by the names that repair and padding give them: hold* from repair before routing,
-# memory_hold* from the memory input pads, eco_hold* from the pads on the extracted database.
+# memory_hold* from the memory input pads, port_hold* from the delay cells at the input ports, eco_hold*
+# from the pads on the extracted database.
 set counts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -70,6 +71,8 @@ foreach inst [$block getInsts] {
     set kind repair
   } elseif {[string match memory_hold* $name]} {
     set kind memory_pad
+  } elseif {[string match port_hold* $name]} {
+    set kind port_pad
   } elseif {[string match eco_hold* $name]} {
     set kind eco_pad
   } else {

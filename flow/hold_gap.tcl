@@ -27,16 +27,6 @@ close $out
 puts "hold_gap: [dict size $slacks] endpoints of $::env(STAGE) with $::env(HOLD_GAP_PARASITICS) parasitics"
 
 # Against the other table: the difference of this reading from it, by class of endpoint
-if {![info exists ::env(HOLD_GAP_REFERENCE)]} {
-  return
-}
-set reference {}
-set in [open $::env(HOLD_GAP_REFERENCE)]
-while {[gets $in line] >= 0} {
-  lassign [split $line "\t"] pin slack
-  dict set reference $pin $slack
-}
-close $in
 proc endpoint_class {pin} {
   if {[string match */SI $pin]} {
     return scan_in
@@ -49,20 +39,30 @@ proc endpoint_class {pin} {
   }
   return register
 }
-set differences {}
-dict for {pin slack} $slacks {
-  if {[dict exists $reference $pin]} {
-    dict lappend differences [endpoint_class $pin] [expr {[dict get $reference $pin] - $slack}]
-    if {[dict get $reference $pin] < 15.0} {
-      dict lappend differences "under 15 ps" [expr {[dict get $reference $pin] - $slack}]
+
+if {[info exists ::env(HOLD_GAP_REFERENCE)]} {
+  set reference {}
+  set in [open $::env(HOLD_GAP_REFERENCE)]
+  while {[gets $in line] >= 0} {
+    lassign [split $line "\t"] pin slack
+    dict set reference $pin $slack
+  }
+  close $in
+  set differences {}
+  dict for {pin slack} $slacks {
+    if {[dict exists $reference $pin]} {
+      dict lappend differences [endpoint_class $pin] [expr {[dict get $reference $pin] - $slack}]
+      if {$slack < 15.0} {
+        dict lappend differences "under_15_ps" [expr {[dict get $reference $pin] - $slack}]
+      }
     }
   }
-}
-dict for {class values} $differences {
-  set sorted [lsort -real $values]
-  set count [llength $sorted]
-  set absolute [lsort -real [lmap value $values { expr {abs($value)} }]]
-  puts [format "hold_gap: %-13s %6d endpoints, reference minus this reading: mean %+.2f ps, median %+.2f ps, 90%% within %.2f ps" \
-    $class $count [expr {[tcl::mathop::+ {*}$values] / $count}] [lindex $sorted [expr {$count / 2}]] \
-    [lindex $absolute [expr {int(0.9 * ($count - 1))}]]]
+  dict for {class values} $differences {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    set absolute [lsort -real [lmap value $values { expr {abs($value)} }]]
+    puts [format "hold_gap: %-13s %6d endpoints, reference minus this reading: mean %+.2f ps, median %+.2f ps, 90%% within %.2f ps" \
+      $class $count [expr {[tcl::mathop::+ {*}$values] / $count}] [lindex $sorted [expr {$count / 2}]] \
+      [lindex $absolute [expr {int(0.9 * ($count - 1))}]]]
+  }
 }

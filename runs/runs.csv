@@ -40,3 +40,13 @@ so-12,build/rel11 (clean checkout),"release run by make signoff SIGNOFF_FLAGS=--
 so-e5,build/so_eco_side,"ECO configuration's lock, gatesim, levels, faults, lvs and drc on run 15 at low priority beside the release run, stopped once the release run had passed",signoff,,,,,,,,,"stopped: lock and lvs had passed; the release run so-13 ran all of them"
 so-13,build/rel11 (clean checkout),"release 1.1 run by make signoff SIGNOFF_FLAGS=--release THREADS=14 on commit cc4011e: release 1.0 (run 13's layout) and the ECO layout (run 15's), both configurations and own checks",signoff,51.3,,9.8,0,0,9123.5,57507,5.24,"SIGNOFF PASS ofdm_acq (30 passed, 4 not applicable) and SIGNOFF PASS ofdm_acq_eco (31 passed, 3 not applicable); own checks pass on both; 82 minutes"
 ci-1,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit cc4011e with an empty HOME, nothing else running",ci,,,,,,,,,"5 passed, 0 failed (ci-signoff, ci-eco, ci-flow, ci-early, ci-floorplan); 13 minutes"
+c1,build/ofdm_acq_compact,"compact derivative, first full flow: 299.865 x 199.910 um die, port registers fixed at their pins, 38 spare clusters, hold target 15 ps",finish,11.2,0.0,9.8,0,0,9263.7,59324,4.6,"5,102 hold buffers, 4,525 of them on scan-in; fft_bin_valid and fft_out_ready had no register through buffers alone"
+ir-c1,build/so_c_ir1,"sign-off power and ir on run c1 (M5 straps at 5.4 um)",signoff,,,,,,,,,"PASS; VDD 1.61%, VSS 1.69% against the goal of 1.70%, worst in the channels without an M7 feed column; 82.39 mW"
+c2,build/c_t4,"run c1 again at 4 threads in place of 8",eco,11.2,0.0,9.8,0,0,9263.7,59324,4.6,"every stage's DEF equal to run c1's"
+c3,build/c_h5,"hold target before routing 5 ps in place of 15",eco,24.0,0.0,9.8,0,0,9082.3,56960,4.8,"2,738 hold buffers (2,278 scan-in, 446 port, 14 memory); 136 ECO pads"
+c4,build/c_so,"chains stitched again after the tree, latest clock leaf first",eco,3.5,0.0,10.0,0,0,8959.1,55240,5.1,"842 hold buffers (242 scan-in); setup lost 20 ps to long scan links on functional QN nets"
+c5,build/c_so2,"nearest leaf group within 4 ps of the last, delay cells at the input ports, 50 clusters, spares kept from repair",eco,69.1,0.0,10.0,0,0,8962.5,54676,4.4,"800 hold buffers; spare tie nets intact"
+c6,build/ofdm_acq_compact,"M5 straps at 2.7 um",eco,61.7,0.0,10.0,0,0,8965.9,54628,4.8,"floorplan check: fft_out_ready's output FIFO registers up to 225 um from its pin"
+c7,build/ofdm_acq_compact,"every first register of an input reached through logic fixed at its pin",eco,39.0,0.0,10.0,0,0,8953.0,54925,6.1,"fft_out_q registers 76 um from fft_out_ready's pin; the sequencer moved west, 117 spare gates within reach of it"
+c8,build/ofdm_acq_compact,"fft_out group over 44 um of the east edge, each register between its pins",eco,23.4,0.0,10.1,0,0,8920.3,54683,4.3,"port registers within 22.3 um; sequencer reach 126 spare gates of 142"
+c9,build/ofdm_acq_compact,"extra spare lines from x = 40 um",finish,26.7,0.0,10.1,0,0,8942.2,54702,6.1,"floorplan check 73 of 73; 713 hold buffers; layout of the views and the sign-off runs"

@@ -2,14 +2,16 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
 
 import klayout.db as db
 
-COLUMNS = 35
-ROWS = 23
+# The sign-off cuts the die into windows of about 10 um, as many as the die holds started
+WINDOW_UM = 10.0
+COLUMNS = ROWS = 0
 
 
 def read_def(path):
@@ -82,6 +84,10 @@ def classify(column, row, pitch_x, pitch_y, die, macros, keepout):
     kinds = []
     if column in (0, COLUMNS - 1) or row in (0, ROWS - 1):
         kinds.append("pin edge")
+    if column == 0:
+        kinds.append("west pin edge")
+    if column == COLUMNS - 1:
+        kinds.append("east pin edge")
     grown = (box[0] - pitch_x, box[1] - pitch_y, box[2] + pitch_x, box[3] + pitch_y)
     keepout_box = (die[0] - keepout, die[1] - keepout, die[0], die[1])
     if overlaps(grown, keepout_box) and not (box[0] >= keepout_box[0] and box[1] >= keepout_box[1]):
@@ -114,7 +120,10 @@ def main():
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
+    global COLUMNS, ROWS
     die, macros = read_def(args.def_file)
+    COLUMNS = math.ceil(die[0] / WINDOW_UM - 1e-6)
+    ROWS = math.ceil(die[1] / WINDOW_UM - 1e-6)
     pitch_x = die[0] / COLUMNS
     pitch_y = die[1] / ROWS
     print(f"drc_windows: die {die[0]} x {die[1]} um, {COLUMNS} x {ROWS} windows of {pitch_x:.3f} x {pitch_y:.3f} um")

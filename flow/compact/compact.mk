@@ -77,7 +77,7 @@ $(COMPACT_RESULTS)/8_final.odb $(COMPACT_RESULTS)/8_final.def $(COMPACT_RESULTS)
 # views of the derivative, under names of their own; the cell inside stays ofdm_acq
 COMPACT_VIEWS_LIBS := $(foreach corner,$(CORNERS_VIEWS),$(COMPACT_RESULTS)/views/$(COMPACT_NAME)_$(corner).lib)
 COMPACT_VIEWS_LEF := $(COMPACT_RESULTS)/views/$(COMPACT_NAME).lef
-COMPACT_VIEWS_LAYOUT := run c1
+COMPACT_VIEWS_LAYOUT := run c9
 
 $(COMPACT_RESULTS)/8_final_%.lib $(COMPACT_RESULTS)/8_final_%.spef: $(COMPACT_RESULTS)/8_final.odb $(VIEWS_SDC) flow/views.tcl \
   flow/setup.tcl
@@ -174,3 +174,25 @@ compact-hold-gap: $(COMPACT_RESULTS)/5_groute.odb $(COMPACT_RESULTS)/6_route.odb
 	$(call pnr_stage_env,c_hold_gap_extracted,RESULTS=$(COMPACT_RESULTS) STAGE=6_route HOLD_GAP_PARASITICS=extracted \
 	  HOLD_GAP_TABLE=$(COMPACT_RESULTS)/hold_gap/extracted.tsv HOLD_GAP_REFERENCE=$(COMPACT_RESULTS)/hold_gap/estimated.tsv,flow/hold_gap.tcl)
 compact-hold-gap: LOGS = $(COMPACT_LOGS)
+
+# equivalence of the derivative's netlist after global placement with release 1.1's RTL
+.PHONY: compact-equiv
+compact-equiv: LOGS = $(COMPACT_LOGS)
+compact-equiv: $(COMPACT_RESULTS)/3_1_gpl_equiv.v
+	$(call run_stage,c_equiv,$(MAKE) --no-print-directory -f tools/equiv.mk -f tools/tools.mk RESULTS=$(COMPACT_RESULTS) \
+	  SYNTH_STAGES=$(abspath $(ECO_RESULTS))/synth_stages RTL_FILES='$(ECO_RTL_FILES)' LIBS_SLOW='$(LIBS_SLOW)' check)
+
+# Pictures of the derivative for runs/: placement, routed layout, congestion at global route, and the
+# static IR map of each rail from the sign-off run in COMPACT_SIGNOFF_OUT
+.PHONY: compact-pictures
+compact-pictures: $(COMPACT_RESULTS)/3_place.def $(COMPACT_RESULTS)/8_final.def $(COMPACT_RESULTS)/5_groute.guide
+	$(MAKE) --no-print-directory compact-picture STAGE=3_place
+	$(MAKE) --no-print-directory compact-picture STAGE=8_final
+	convert $(COMPACT_RESULTS)/3_place.png -resize 1200x -colors 256 runs/compact_placed.png
+	convert $(COMPACT_RESULTS)/8_final.png -resize 1200x -colors 256 runs/compact_routed.png
+	python3 scripts/layout_maps.py --def $(COMPACT_RESULTS)/5_groute.def --guide $(COMPACT_RESULTS)/5_groute.guide \
+	  --scale 2.0 --out runs/compact_congestion.png
+	python3 scripts/layout_maps.py --def $(COMPACT_RESULTS)/8_final.def --voltage $(COMPACT_SIGNOFF_OUT)/ir/VDD.voltage.csv \
+	  --supply 0.7 --scale 2.0 --out runs/compact_ir_vdd.png
+	python3 scripts/layout_maps.py --def $(COMPACT_RESULTS)/8_final.def --voltage $(COMPACT_SIGNOFF_OUT)/ir/VSS.voltage.csv \
+	  --scale 2.0 --out runs/compact_ir_vss.png
