@@ -266,7 +266,8 @@ Compact derivative (release 2.0)
 --------------------------------
 
 These rows come from reading the requirements, the derivative's plan and the released block's records, and working
-cases through them. Rows D6 and D7 came up later, while the grid was derived and the port registers were placed. The
+cases through them. Rows D6 to D9 came up later, while the grid was derived, the port registers and spares were
+placed and the hold repair was reworked. The
 figures of the covering runs go in ``runs/compact.rst``.
 
 .. list-table::
@@ -331,6 +332,24 @@ figures of the covering runs go in ``runs/compact.rst``.
        a synchronous-reset gate). A rule that follows only buffers and inverters finds no register for them and leaves
        their registers wherever placement puts them.
      - moderate
-     - For such an input the rule takes the registers of the fewest logic levels, up to three (``fft_out_valid`` and
-       ``diff_prod``'s ``port_valid``).
-     - The floorplan check's port-register test, which applies the same rule and fails on a port without a register.
+     - Every register that such an input reaches before any other register, up to 16 cells deep, counts as a first
+       register. For ``fft_out_ready`` these are the output FIFO's output registers, read pointer, count and credit, so
+       each ``fft_out_*`` output register serves two pins. The ``fft_out`` group therefore spans 44 um of the east edge,
+       and each register is fixed midway between the pins that it serves.
+     - The floorplan check's port-register test, which applies the same rule and fails on a port without a register
+       (runs c6 to c8 in ``runs/compact.rst``).
+   * - D8
+     - Extra spare clusters fixed where one trial placement put the sequencer (x = 104 um) missed it once the port
+       registers moved: the next placement put it at x = 62 um, with 117 spare gates within reach against 142.
+     - moderate
+     - Two lines of clusters 15 um apart across the whole stretch of the band where trial placements put the sequencer,
+       the status registers and the ring node (x = 40 to 160 um), in place of the band's middle line there.
+     - The floorplan check's reach test for each of the three units, on every layout.
+   * - D9
+     - Restitching the chains by clock arrival alone, latest leaf first, cut the scan-in hold buffers to a tenth but
+       strung long links across the die. Each link loads a functional ``QN`` net, and setup at the slow corner fell
+       from 24.0 to 3.5 ps.
+     - moderate
+     - Each chain steps to the nearest leaf group clocked no more than 4 ps later than the last, and to a later group
+       only where none is left.
+     - Runs c4 and c5 in ``runs/compact.rst``, and the floorplan check's chain tests on the reordered chains.

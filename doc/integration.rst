@@ -464,9 +464,9 @@ Release 2.0 is release 1.1's function laid out again in a smaller die, with the 
 their pins and spare cells in the base layers. The cell is still ``ofdm_acq``, with release 1.1's
 ports, interfaces, port budgets, register ring and test (``ID`` reads 0xAC02), so the rules above
 hold for it. Its outline, positions, views and figures are its own. ``make compact`` builds it into
-``build/ofdm_acq_compact/``, and the positions below come from the floorplan of its first run (c1).
-The clocks' insertion delays and each rail's IR drop are in ``runs/compact.rst``, and the figures in
-the sections above are the releases'.
+``build/ofdm_acq_compact/``, and the positions and delays below come from its run c9, the layout of
+release 2.0. Each rail's IR drop is in ``runs/compact.rst``, and the figures in the sections above
+are the releases'.
 
 The die is 299.865 x 199.910 um (59,946.0 um2, against 78,153.9 um2 for releases 1.0 and 1.1). The
 nine SRAMs stand in one row along the north edge above a south logic band of about 29 um. The
@@ -493,7 +493,7 @@ Pins keep their edges, layers and order, in new spans. In R0:
      - FFT
      - ``fft_bin_valid``, ``fft_bin_index``, ``fft_bin_i``, ``fft_bin_q``, then
        ``fft_out_ready``, ``fft_out_valid``, ``fft_out_sop``, ``fft_out_i``, ``fft_out_q``
-     - y = 4 to 84, then 88 to 164
+     - y = 4 to 100, then 120 to 164
    * - North, M5
      - PLC decoder
      - ``plc_valid``, ``plc_bin``, ``plc_score``, ``plc_symbol``
@@ -565,7 +565,35 @@ with it. For i = 0 to 7 and j = 0 to 4:
      - (2.865 + 40i, 19.91 + 40j)
 
 The clock tree is built as in the releases, with the SRAM branch ahead of the registers, so balance
-the chip's tree to the registers' mean at ``clk_core`` as before.
+the chip's tree to the registers' mean at each clock pin as before. Insertion delays on extracted
+wires of run c9, from the pin to the registers (``make paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS min / mean / max (ps)
+     - TT mean (ps)
+     - FF mean (ps)
+   * - ``clk_core``
+     - 10,702
+     - 237.9 / 255.3 / 266.6
+     - 188.4
+     - 150.8
+   * - ``clk_smp``
+     - 570
+     - 133.7 / 142.2 / 145.6
+     - 104.6
+     - 83.5
+   * - ``clk_ring``
+     - 530
+     - 137.0 / 140.5 / 143.0
+     - 104.8
+     - 85.0
+
+The SRAMs' clock pins are 98.5 to 101.5 ps ahead of the ``clk_core`` mean at SS, and 58.8 to 63.2 ps
+at FF.
 
 The derivative's sign-off holds each rail's static drop at or under 1.70%, so the chip's grid keeps
 0.80% (5.6 mV) of the 2.5% on each rail. On VDD that is less than the 1.04% that the releases leave.
@@ -585,13 +613,14 @@ views, so a chip reads one release only.
    * - Layout, netlist, parasitics, constraints
      - ``8_final.gds``, ``8_final.v``, ``8_final*.spef``, ``8_final.sdc`` in ``build/ofdm_acq_compact``
    * - Scan chains
-     - ``build/ofdm_acq_compact/scan_chains.tsv``
+     - ``build/ofdm_acq_compact/scan_chains_ordered.tsv``
    * - Spare cells
      - ``runs/compact_spare_cells.tsv``
 
 ``make compact`` writes the abstract and the timing models to ``build/ofdm_acq_compact/views/``, and
 ``make compact-views-update`` copies them into ``views/``. Take the scan chains' lengths and
-polarities from the derivative's own ``scan_chains.tsv``.
+polarities from the derivative's own ``scan_chains_ordered.tsv``: the chains are stitched again once
+the clock tree is built, so their order differs from the releases'.
 
 The spare cells are there for a later change in the metal layers. The table lists every cluster's
 cells (instances named ``spare_*``) with their masters and positions. A spare flop is an SDFHx1

@@ -382,30 +382,36 @@ Pins keep release 1.0's edges, layers and order, with the east pins below the ke
 
 M7 runs through 40 feed points a rail, VDD at (3 + 40i, 20 + 40j) um and VSS at (17 + 40i, 20 + 40j) um with i = 0 to 7
 and j = 0 to 4. The rails stand 14 and 26 um apart in turn, since no 20 um interleave gives both a feed within 20 um of the
-west and the east edge. The other layers and pitches are as released. Each rail's static drop must stay at or under 1.70%,
-a goal on ``ir_drop_pct`` in the derivative's sign-off configuration, and M5 and M6 are made denser where the IR map shows
-the drop.
+west and the east edge. M5 runs at 2.7 um, half the released pitch, because the first IR run found both rails' worst drop
+in the channels whose width holds no M7 column. M6 and the rails are as released. Each rail's static drop must stay at or
+under 1.70%, a goal on ``ir_drop_pct`` in the derivative's sign-off configuration.
 
 The clock tree is built as released, with the memories about 100 ps ahead of the registers' mean at SS and the port
 registers within 45 ps of it. The farthest register is about 344 um from ``clk_core`` (395 um in release 1.0).
 
 The first register behind every ``fe_*``, ``fft_*`` and ``plc_*`` input and the last before every such output must lie
-within 30 um of its pin, from the flop's centre, as the floorplan check measures it. The floorplan fixes each on the free
-site nearest its pin before any other cell. Registers are traced through buffers and inverters, or for an input with
-logic before them (``fft_bin_valid``, ``fft_out_ready``) taken at the fewest logic levels, up to three. In run c1 the 188
-port registers lie at most 12.4 um from their pins (100 to 287 um in release 1.0).
+within 30 um of its pin, from the flop's centre, as the floorplan check measures it. Registers are traced through
+buffers and inverters. An input with logic before its registers (``fft_bin_valid`` behind its reset gate,
+``fft_out_ready`` behind the output FIFO's handshake) has as first registers all that it reaches before any other
+register. The floorplan fixes each register on the free site nearest the middle of the pins that it serves, before any
+other cell. The ``fft_out`` output registers serve their own pin and ``fft_out_ready``'s, so that group spans 44 um.
 
 Spare cells come in clusters of 16 LVT cells (two SDFHx1, four BUFx2, two each of INVx1, NAND2x1 and NOR2x1, one each of
-AO22x1, OA21x2 and XOR2x1, and a TIELOx1 that ties every input low), fixed outside the keep-out before any signal cell.
-Clusters stand at most 30 um apart along the middle of the south band and 42 um apart up the west band, the channels and
-the column, so that no row is more than about 20 um from one. Extra clusters at the sequencer, the status registers and
-the ring node let a change like release 1.1's (4 flops, 142 logic cells and 8 hold pads within 60 x 54 um) find enough
-spares within 30 um of its window. Spare flops are clocked by ``clk_core``, have no reset and are on no scan chain. Run
-c1 has 608 spare cells in 38 clusters (``runs/compact_spare_cells.tsv``), about 1% of the cells, without the extra ones.
+AO22x1, OA21x2 and XOR2x1, and a TIELOx1 that ties every input low), fixed outside the keep-out before any signal cell
+and kept from repair. Clusters stand at most 30 um apart along the middle of the south band and 42 um apart up the west
+band, the channels and the column, so that no row is more than about 20 um from one. Between x = 40 and 160 um two lines
+of clusters 15 um apart take the place of the band's middle line. Trial placements put the sequencer, the status
+registers and the ring node there, so a change like release 1.1's (4 flops, 142 logic cells and 8 hold pads within
+60 x 54 um) finds enough spares within 30 um of its window. Spare flops are clocked by ``clk_core`` and join its tree,
+have no reset (a change that uses one resets it through a spare gate on D) and are on no scan chain. The floorplan
+lists the clusters with their cells and positions (``runs/compact_spare_cells.tsv``).
 
-Hold repair is calibrated. The derivative compares global routing's hold estimate with extraction on its own routed run,
-endpoint by endpoint at the fast corner. It then repairs to a target below 15 ps before routing, pads the rest on the
-extracted database, and keeps at least 10 ps with ``scan_en`` free and held.
+Hold is repaired at its cause. Once the tree is built, each scan chain is stitched again one clock leaf group after
+another, stepping to the nearest group clocked no more than 4 ps later, so that shift links no longer capture after a
+late leaf. Paths from the input ports, which have almost no wire now that their registers stand at the pins, get one
+delay cell each. Repair then aims at 5 ps before routing, and the ECO stage pads what extraction leaves under 10 ps, with
+``scan_en`` free and held. The target is low because global routing's estimate agrees with extraction on this flow
+(``runs/compact.rst``).
 
 Scan
 ----

@@ -50,3 +50,4 @@ c6,build/ofdm_acq_compact,"M5 straps at 2.7 um",eco,61.7,0.0,10.0,0,0,8965.9,546
 c7,build/ofdm_acq_compact,"every first register of an input reached through logic fixed at its pin",eco,39.0,0.0,10.0,0,0,8953.0,54925,6.1,"fft_out_q registers 76 um from fft_out_ready's pin; the sequencer moved west, 117 spare gates within reach of it"
 c8,build/ofdm_acq_compact,"fft_out group over 44 um of the east edge, each register between its pins",eco,23.4,0.0,10.1,0,0,8920.3,54683,4.3,"port registers within 22.3 um; sequencer reach 126 spare gates of 142"
 c9,build/ofdm_acq_compact,"extra spare lines from x = 40 um",finish,26.7,0.0,10.1,0,0,8942.2,54702,6.1,"floorplan check 73 of 73; 713 hold buffers; layout of the views and the sign-off runs"
+so-c1,build/signoff/ofdm_acq_compact,"whole sign-off of run c9 with --record (10 threads)",signoff,40.2,,9.8,0,0,8942.2,54702,6.1,"SIGNOFF PASS, 29 passed, 5 not applicable; IR VDD 1.23%, VSS 1.36%; 82.66 mW; mutants 27 of 30 and 16 of 20; DRC 120 of 600 windows"

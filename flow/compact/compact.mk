@@ -196,3 +196,9 @@ compact-pictures: $(COMPACT_RESULTS)/3_place.def $(COMPACT_RESULTS)/8_final.def 
 	  --supply 0.7 --scale 2.0 --out runs/compact_ir_vdd.png
 	python3 scripts/layout_maps.py --def $(COMPACT_RESULTS)/8_final.def --voltage $(COMPACT_SIGNOFF_OUT)/ir/VSS.voltage.csv \
 	  --scale 2.0 --out runs/compact_ir_vss.png
+
+# the spare cluster table for a later metal-only change, committed under runs/
+.PHONY: compact-spare-table
+compact-spare-table: $(COMPACT_RESULTS)/spare_cells.tsv
+	{ echo '# Written by make compact-spare-table from the compact floorplan ($(COMPACT_VIEWS_LAYOUT)), flow/compact/spares.tcl'; \
+	  cat $<; } > runs/compact_spare_cells.tsv
