@@ -1,4 +1,4 @@
-# Written by make compact-views from the compact layout of run c9
+# Written by make compact-views from the compact layout of run c10
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

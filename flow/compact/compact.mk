@@ -77,7 +77,7 @@ $(COMPACT_RESULTS)/8_final.odb $(COMPACT_RESULTS)/8_final.def $(COMPACT_RESULTS)
 # views of the derivative, under names of their own; the cell inside stays ofdm_acq
 COMPACT_VIEWS_LIBS := $(foreach corner,$(CORNERS_VIEWS),$(COMPACT_RESULTS)/views/$(COMPACT_NAME)_$(corner).lib)
 COMPACT_VIEWS_LEF := $(COMPACT_RESULTS)/views/$(COMPACT_NAME).lef
-COMPACT_VIEWS_LAYOUT := run c9
+COMPACT_VIEWS_LAYOUT := run c10
 
 $(COMPACT_RESULTS)/8_final_%.lib $(COMPACT_RESULTS)/8_final_%.spef: $(COMPACT_RESULTS)/8_final.odb $(VIEWS_SDC) flow/views.tcl \
   flow/setup.tcl

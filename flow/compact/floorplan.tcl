@@ -238,11 +238,11 @@ legal_sites_init
 
 # Trial placements of this floorplan put the sequencer, the status registers and the ring node in the
 # band between x = 47 and 152 um, the sequencer wandering most from run to run. Two lines of clusters
-# 15 um apart across that stretch, in place of the band's middle line, keep the spares of a change
-# like release 1.1's within reach of each of them.
+# 12 um apart across that stretch, in place of the band's middle line, keep the spares of a change
+# like release 1.1's within reach of each of them wherever it lands.
 set dense_spares {}
 foreach y {7.0 25.0} {
-  for {set x 55.0} {$x <= 160.0} {set x [expr {$x + 15.0}]} {
+  for {set x 40.0} {$x <= 160.0} {set x [expr {$x + 12.0}]} {
     lappend dense_spares [list $x $y]
   }
 }
