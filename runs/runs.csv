@@ -51,3 +51,7 @@ c7,build/ofdm_acq_compact,"every first register of an input reached through logi
 c8,build/ofdm_acq_compact,"fft_out group over 44 um of the east edge, each register between its pins",eco,23.4,0.0,10.1,0,0,8920.3,54683,4.3,"port registers within 22.3 um; sequencer reach 126 spare gates of 142"
 c9,build/ofdm_acq_compact,"extra spare lines from x = 40 um",finish,26.7,0.0,10.1,0,0,8942.2,54702,6.1,"floorplan check 73 of 73; 713 hold buffers; layout of the views and the sign-off runs"
 so-c1,build/signoff/ofdm_acq_compact,"whole sign-off of run c9 with --record (10 threads)",signoff,40.2,,9.8,0,0,8942.2,54702,6.1,"SIGNOFF PASS, 29 passed, 5 not applicable; IR VDD 1.23%, VSS 1.36%; 82.66 mW; mutants 27 of 30 and 16 of 20; DRC 120 of 600 windows"
+c10,build/ofdm_acq_compact,"extra spare lines 12 um apart",finish,18.0,0.0,10.0,0,0,8915.5,54343,4.1,"floorplan check 73 of 73 on the placed and the routed layout; 611 hold buffers; layout of release 2.0"
+ci-1c,clean checkout,"CI by .ci/run on commit 75c7cee (run c9), beside DRC seed runs",ci,,,,,,,,,"5 passed, 1 failed: ci-compact, floorplan check of the placed layout: 126 spare logic gates within reach of the sequencer against 142; equivalence not reached"
+so-c2,build/signoff/ofdm_acq_compact_rec,"lock, rebuilt, size, placement, slack, bench, routing, constrained, exceptions, power, ir and goals of run c10 with --record (8 threads)",signoff,26.4,,9.8,0,,8915.5,,4.1,"PASS 12 of 12; IR VDD 1.20%, VSS 1.32%; 82.53 mW; 14 figures written to runs/signoff.csv"
+ci-2,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit 8eb7647 with an empty HOME, beside sign-off runs",ci,,,,,,,,,"6 passed, 0 failed (ci-compact added); 18 minutes on a loaded machine"
