@@ -115,7 +115,7 @@ pnr_stage = $(call run_stage,$(1),env DONT_USE='$(PNR_DONT_USE)' $(PNR) $(2))
 pnr_stage_env = $(call run_stage,$(1),env DONT_USE='$(PNR_DONT_USE)' $(2) $(PNR) $(3))
 
 # floorplan: outline, macros, pins, keep-out, taps, power grid, scan flops
-$(HASHES)/floorplan: $(RESULTS)/1_synth.v $(TECH_LEF) $(SDC_FUNC) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
+$(HASHES)/floorplan: $(RESULTS)/1_synth.v $(TECH_LEF) $(SDC_FUNC) flow/floorplan.tcl flow/floorplan_steps.tcl flow/pdn.tcl flow/scan_swap.tcl \
                      flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
 	$(call update_hash,$(PNR_DONT_USE))
 

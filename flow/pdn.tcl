@@ -1,37 +1,10 @@
 # Power grid
 
-# join supply pins to VDD and VSS
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# rails on M1 and M2, straps on M5 (vertical), M6 (horizontal) and M7 (vertical)
-define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M7
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-
 # Straps at a pitch of 5.4 um on M5 and M6 hold the static drop under the specification's limit with the
 # M7 feed points. They take 5% of M5's tracks and 9% of M6's, which global routing fills to 7% at most.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -spacing 2.58 -offset 2.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -spacing 2.412 -offset 2.0
-
 # M7 runs through the chip's feed points: VDD at x = 20 + 40i, VSS at x = 40 + 40i from the die origin.
 # The offset counts from the core's west edge (2.052 um) to a strap's middle, so each strap ends
 # 52 nm east of its feed points and the last one stays inside the core. The deck allows M7 up to
 # 0.64 um wide.
 set m7_width 0.64
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch 40.0 -spacing [expr {20.0 - $m7_width}] \
-  -offset [expr {20.0 - 2.0 - $m7_width / 2}] -starts_with POWER
-
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# Space the V6 cuts 78 nm apart, because the default array breaks the deck's via spacing.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-
-# join the straps over each memory to its M4 supply pins
-define_pdn_grid -name memories -macro -cells fakeram7_2048x39 -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
-add_pdn_connect -grid memories -layers {M4 M5}
-
-pdngen
+build_grid 5.4 $m7_width [expr {20.0 - 2.0 - $m7_width / 2}] [expr {20.0 - $m7_width}]

@@ -29,7 +29,8 @@ compact-synth: $(COMPACT_RESULTS)/1_synth.v
 
 # floorplan: outline, macros, pins, keep-out, taps, power grid, scan flops, port registers, spares
 $(COMPACT_HASHES)/floorplan: $(COMPACT_RESULTS)/1_synth.v $(TECH_LEF) $(SDC_FUNC) $(wildcard $(COMPACT_FLOW)/*.tcl) \
-                             flow/scan_swap.tcl flow/clocks.tcl flow/checks.tcl flow/setup.tcl flow/metrics.tcl FORCE
+                             flow/floorplan_steps.tcl flow/scan_swap.tcl flow/clocks.tcl flow/checks.tcl flow/setup.tcl \
+                             flow/metrics.tcl FORCE
 	$(call update_hash,$(PNR_DONT_USE))
 
 $(COMPACT_RESULTS)/2_floorplan.odb $(COMPACT_RESULTS)/2_floorplan.def $(COMPACT_RESULTS)/spare_cells.tsv &: \

@@ -3,6 +3,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/setup.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/metrics.tcl
+source $flow_dir/floorplan_steps.tcl
 source $flow_dir/clocks.tcl
 source [file dirname [info script]]/legal_sites.tcl
 
@@ -63,16 +64,7 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_heigh
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # make routing tracks on M1-M7 (the kit's offsets and pitches)
-make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
-foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
-  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
-}
-make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
-make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
-make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
-make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
-make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
-set_layers
+make_kit_tracks
 
 # Macro row along the north edge, west to east, in the order of the data flow. Pairs face their pins
 # into a 12 um channel: R180 puts the pins east, MX keeps them west, and both bring clk and address to
@@ -135,69 +127,11 @@ puts [format "floorplan: macro row from %.3f to %.3f um, %d channels of %.1f um"
   $west_band $macro_row_end [expr {[llength $channels] / 2}] $channel]
 
 # keep-out in the north-east corner: no cells, no wires on M1-M5
-set keepout_box [list [um [expr {$die_width - $keepout}]] [um [expr {$die_height - $keepout}]] [um $die_width] [um $die_height]]
-odb::dbBlockage_create $block {*}$keepout_box
-set tech [ord::get_db_tech]
-foreach layer {M1 M2 M3 M4 M5} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
-}
+make_keepout $keepout
 
 # End the rows beside the keep-out at the last macro's halo: the keep-out's own halo would leave a
 # 0.7 um sliver of sites there that no cell uses and no spare cluster can serve.
-set row_end_x [um [expr {$macro_row_end + $halo}]]
-set row_top_y [um [expr {$die_height - $keepout - $halo}]]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $row_top_y || [$box xMax] <= $row_end_x} {
-    continue
-  }
-  set site [$row getSite]
-  lassign [$row getOrigin] row_x row_y
-  set sites [expr {($row_end_x - $row_x) / [$site getWidth]}]
-  set row_name [$row getName]
-  set row_orient [$row getOrient]
-  odb::dbRow_destroy $row
-  if {$sites > 0} {
-    odb::dbRow_create $block $row_name $site $row_x $row_y $row_orient HORIZONTAL $sites [$site getWidth]
-  }
-}
-
-# place pins in interface order, spread over a span of one edge
-proc spread_pins {side layer ports from to} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach port $ports {
-    set bterms {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {[regsub {\[[0-9]+\]$} $name {}] eq $port} {
-        lappend bterms $name
-      }
-    }
-    set bterms [lsort -dictionary $bterms]
-    if {![llength $bterms]} {
-      error "floorplan: no port $port"
-    }
-    lappend names {*}$bterms
-  }
-  set count [llength $names]
-  set step [expr {($to - $from) / double(max($count - 1, 1))}]
-  set die [$block getDieArea]
-  set width [expr {double([$die xMax]) / $::dbu}]
-  set height [expr {double([$die yMax]) / $::dbu}]
-  set position $from
-  foreach name $names {
-    switch $side {
-      west  { set location [list 0 $position] }
-      east  { set location [list $width $position] }
-      south { set location [list $position 0] }
-      north { set location [list $position $height] }
-    }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    set position [expr {$position + $step}]
-  }
-  return $count
-}
+end_rows [um [expr {$macro_row_end + $halo}]] [um [expr {$die_height - $keepout - $halo}]]
 
 # East pins stay below 166 um, clear of the keep-out and of M4's bar there. The PLC results leave
 # north over the score memories' channel, where the score path sits.
