@@ -12,22 +12,9 @@ set_cell_limits
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} { expr {round($value * $::dbu)} }
 
 # sum cell and macro area of the synthesized netlist
-set cell_area 0.0
-set macro_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    lappend macros $inst
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+lassign [netlist_areas] cell_area macro_area macros
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
@@ -122,19 +109,7 @@ set x $west_band
 set index 0
 set halo 1.0
 foreach {path orientation} $macro_plan {
-  set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] "${path}.*"]
-  if {[llength $found] != 1} {
-    error "floorplan: expected one macro under $path, found [llength $found]"
-  }
-  set name [lindex $found 0]
-  set snapped_x [expr {round($x / $site_width) * $site_width}]
-  place_macro -macro_name $name -location [list $snapped_x $macro_y] -orientation $orientation
-  set inst [$block findInst $name]
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - [um $halo]}] [expr {[$box yMin] - [um $halo]}] \
-    [expr {[$box xMax] + [um $halo]}] [expr {[$box yMax] + [um $halo]}]
-  puts [format "floorplan: %-32s %-4s at (%.3f, %.3f)" $name $orientation $snapped_x $macro_y]
+  set snapped_x [place_macro_row_member $macros $path $orientation $x $macro_y $halo $site_width]
   set x [expr {$snapped_x + $macro_width + [lindex $gaps $index]}]
   incr index
 }

@@ -111,3 +111,43 @@ proc build_grid {m5_pitch m7_width m7_offset m7_spacing} {
 
   pdngen
 }
+
+proc um {value} { expr {round($value * $::dbu)} }
+
+# cell and macro area of the netlist, and its macros
+proc netlist_areas {} {
+  set cell_area 0.0
+  set macro_area 0.0
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      lappend macros $inst
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  list $cell_area $macro_area $macros
+}
+
+# place the one macro under a path at x (snapped to the site grid) and y, fix it and block its halo;
+# returns the x it stands at
+proc place_macro_row_member {macros path orientation x y halo site_width} {
+  set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] "${path}.*"]
+  if {[llength $found] != 1} {
+    error "floorplan: expected one macro under $path, found [llength $found]"
+  }
+  set name [lindex $found 0]
+  set snapped_x [expr {round($x / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $snapped_x $y] -orientation $orientation
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - [um $halo]}] [expr {[$box yMin] - [um $halo]}] \
+    [expr {[$box xMax] + [um $halo]}] [expr {[$box yMax] + [um $halo]}]
+  puts [format "floorplan: %-32s %-4s at (%.3f, %.3f)" $name $orientation $snapped_x $y]
+  return $snapped_x
+}
