@@ -71,7 +71,7 @@ define run_stage
 	@mkdir -p $(LOGS)
 	@echo "== $(1): $(2)"
 	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(floorplan|scan_swap|scan_stitch|place_gpl|place|cts|clocks|groute|route|eco|finish|views|abstract|views_check|metrics|stage|synth_report|tech_lef|checks|picture|equiv|gds|groute_hold|eco_hold|memory_hold|port_hold|post_tree|scan_order|hold_classes|hold_gap):' $(LOGS)/$(1).log; \
+	  grep -E '^(floorplan|scan_swap|scan_stitch|place_gpl|place|cts|clocks|groute|route|eco|finish|views|abstract|views_check|metrics|stage|synth_report|tech_lef|checks|picture|equiv|gds|groute_hold|eco_hold|memory_hold|port_hold|post_tree|post_port_buffers|scan_order|hold_classes|hold_gap):' $(LOGS)/$(1).log; \
 	  echo "== $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(LOGS)/$(1).log"; \
 	  if [ $$status -ne 0 ]; then tail -n 30 $(LOGS)/$(1).log; exit $$status; fi
 endef

@@ -13,6 +13,11 @@ set_cell_limits
 # output that shares its flop's output with logic) wired straight to logic.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# a layout's own step once the ports have their buffers, such as the compact derivative's port nets
+if {[info exists ::env(POST_PORT_BUFFERS_TCL)]} {
+  source $::env(POST_PORT_BUFFERS_TCL)
+}
+
 # legalize, then repair slew, load and fanout
 detailed_placement
 estimate_parasitics -placement

@@ -55,3 +55,10 @@ c10,build/ofdm_acq_compact,"extra spare lines 12 um apart",finish,18.0,0.0,10.0,
 ci-1c,clean checkout,"CI by .ci/run on commit 75c7cee (run c9), beside DRC seed runs",ci,,,,,,,,,"5 passed, 1 failed: ci-compact, floorplan check of the placed layout: 126 spare logic gates within reach of the sequencer against 142; equivalence not reached"
 so-c2,build/signoff/ofdm_acq_compact_rec,"lock, rebuilt, size, placement, slack, bench, routing, constrained, exceptions, power, ir and goals of run c10 with --record (8 threads)",signoff,26.4,,9.8,0,,8915.5,,4.1,"PASS 12 of 12; IR VDD 1.20%, VSS 1.32%; 82.53 mW; 14 figures written to runs/signoff.csv"
 ci-2,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit 8eb7647 with an empty HOME, beside sign-off runs",ci,,,,,,,,,"6 passed, 0 failed (ci-compact added); 18 minutes on a loaded machine"
+ir-cp,build/so_c_ir_placed,"sign-off power and ir on the placed layout of run c10 (before the tree and routing), as a floorplan IR run",signoff,,,,,,,,,"ERROR: power needs extracted routed nets ('extraction found no routed net'); the first IR run stays ir-c1 on the first routed layout"
+so-dc9,"build/drc_c_s1, s2, s3","drc alone with --seed 1, 2 and 3 on run c9 (3 threads each)",signoff,,,,,0,,,,"PASS 3 of 3 each; with so-c1's draw 237 distinct windows of 600; no keep-out window drawn"
+so-dc10,"build/drc_c_s1, s4, s5","drc alone with --seed 1, 4 and 5 on run c10 (2 threads each)",signoff,,,,,0,,,,"PASS 3 of 3 each; 206 distinct windows of 600; no keep-out window drawn"
+ci-3,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit da57fe8 with an empty HOME, at low priority beside the release run",ci,,,,,,,,,"6 passed, 0 failed; 43 minutes beside the release run"
+so-14,build/rel20 (clean checkout),"release run by make signoff SIGNOFF_FLAGS=--release THREADS=14 on commit da57fe8: release 1.0, release 1.1 and run c10 rebuilt",signoff,,,,,,,,,"SIGNOFF PASS ofdm_acq (30 passed) and ofdm_acq_eco (31 passed), own checks pass on both; ofdm_acq_compact FAIL electrical port_buffers (rst_ring_n wired to its synchronizers), stopped"
+c11,build/ofdm_acq_compact,"nets from each port to its buffer kept from repair (dont-touch)",finish,12.4,0.0,10.0,0,0,8915.9,54478,3.6,"every port net drives its buffer alone but scan_en and scan_mode, as in release 1.0; 599 hold buffers; layout of release 2.0"
+so-c3,build/signoff/ofdm_acq_compact_rec,"24 checks of run c11 with --record (all but design, coverage, mutants, gatesim and drc)",signoff,23.2,,9.8,0,,8915.9,,3.6,"PASS 24 of 24, electrical 13 of 13; IR VDD 1.23%, VSS 1.25%; 82.55 mW; 14 figures written to runs/signoff.csv"

@@ -14,19 +14,19 @@ ofdm_acq,synth_cells,49102
 ofdm_acq,timed_endpoints,46848
 ofdm_acq,wire_length_um,325235
 ofdm_acq_compact,bench_symbol_cycles,8242
-ofdm_acq_compact,cell_area_um2,8915.54
+ofdm_acq_compact,cell_area_um2,8915.9
 ofdm_acq_compact,core_area_um2,57905.2
 ofdm_acq_compact,die_area_um2,59946
 ofdm_acq_compact,excepted_endpoints,6704
 ofdm_acq_compact,exceptions,24
-ofdm_acq_compact,hold_slack_ns,0.009767
+ofdm_acq_compact,hold_slack_ns,0.009814
 ofdm_acq_compact,max_delays_ns,10.909
 ofdm_acq_compact,period_ns,0.909
-ofdm_acq_compact,power_mw,82.5273
-ofdm_acq_compact,setup_slack_ns,0.026381
+ofdm_acq_compact,power_mw,82.5461
+ofdm_acq_compact,setup_slack_ns,0.023181
 ofdm_acq_compact,synth_cells,48927
 ofdm_acq_compact,timed_endpoints,46864
-ofdm_acq_compact,wire_length_um,337043
+ofdm_acq_compact,wire_length_um,337920
 ofdm_acq_eco,bench_symbol_cycles,8242
 ofdm_acq_eco,cell_area_um2,9123.49
 ofdm_acq_eco,core_area_um2,75815.3

@@ -1,4 +1,4 @@
-# Written by make compact-views from the compact layout of run c10
+# Written by make compact-views from the compact layout of run c11
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -10,7 +10,7 @@ COMPACT_FLOW := flow/compact
 COMPACT_HOLD_MARGIN ?= 5.0
 COMPACT_HOLD_MARGIN_ECO ?= 10.0
 COMPACT_ENV = RESULTS=$(COMPACT_RESULTS) HOLD_MARGIN=$(COMPACT_HOLD_MARGIN) HOLD_MARGIN_ECO=$(COMPACT_HOLD_MARGIN_ECO) \
-  POST_TREE_TCL=$(COMPACT_FLOW)/post_tree.tcl
+  POST_TREE_TCL=$(COMPACT_FLOW)/post_tree.tcl POST_PORT_BUFFERS_TCL=$(COMPACT_FLOW)/port_nets.tcl
 
 # stage logs of the derivative go beside its results
 $(COMPACT_RESULTS)/%: LOGS = $(COMPACT_LOGS)
@@ -41,7 +41,8 @@ $(COMPACT_RESULTS)/2_floorplan.odb $(COMPACT_RESULTS)/2_floorplan.def $(COMPACT_
 # $(call compact_stage,STAGE,SCRIPT,INPUT,OUTPUTS,LOG)
 define compact_stage
 $(COMPACT_HASHES)/$(1): $(COMPACT_RESULTS)/$(3) $(SDC_FUNC) flow/$(2) flow/scan_stitch.tcl flow/clocks.tcl flow/checks.tcl \
-                        flow/setup.tcl flow/metrics.tcl $(COMPACT_FLOW)/scan_order.tcl $(COMPACT_FLOW)/post_tree.tcl FORCE
+                        flow/setup.tcl flow/metrics.tcl $(COMPACT_FLOW)/scan_order.tcl $(COMPACT_FLOW)/post_tree.tcl \
+                        $(COMPACT_FLOW)/port_nets.tcl FORCE
 	$$(call update_hash,$(PNR_DONT_USE) $(COMPACT_HOLD_MARGIN) $(COMPACT_HOLD_MARGIN_ECO))
 
 $(addprefix $(COMPACT_RESULTS)/,$(4)) &: $(COMPACT_HASHES)/$(1)
@@ -78,7 +79,7 @@ $(COMPACT_RESULTS)/8_final.odb $(COMPACT_RESULTS)/8_final.def $(COMPACT_RESULTS)
 # views of the derivative, under names of their own; the cell inside stays ofdm_acq
 COMPACT_VIEWS_LIBS := $(foreach corner,$(CORNERS_VIEWS),$(COMPACT_RESULTS)/views/$(COMPACT_NAME)_$(corner).lib)
 COMPACT_VIEWS_LEF := $(COMPACT_RESULTS)/views/$(COMPACT_NAME).lef
-COMPACT_VIEWS_LAYOUT := run c10
+COMPACT_VIEWS_LAYOUT := run c11
 
 $(COMPACT_RESULTS)/8_final_%.lib $(COMPACT_RESULTS)/8_final_%.spef: $(COMPACT_RESULTS)/8_final.odb $(VIEWS_SDC) flow/views.tcl \
   flow/setup.tcl
