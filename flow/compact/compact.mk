@@ -20,7 +20,7 @@ $(COMPACT_RESULTS)/%: LOGS = $(COMPACT_LOGS)
   compact-ci-flow compact-picture
 
 # The netlist is release 1.1's: the patched RTL synthesized with the release's script and settings.
-$(COMPACT_RESULTS)/1_synth.v: $(ECO_RESULTS)/1_synth.v
+$(COMPACT_RESULTS)/1_synth.v: $(ECO_RESULTS)/1_synth.v | $(TECH_LEF) $(MEMORY_LIB_FAST)
 	@mkdir -p $(@D)/tech
 	cp $(TECH_LEF) $(@D)/tech/
 	cp $< $@
