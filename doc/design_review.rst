@@ -266,8 +266,8 @@ Compact derivative (release 2.0)
 --------------------------------
 
 These rows come from reading the requirements, the derivative's plan and the released block's records, and working
-cases through them. Rows D6 to D9 came up later, while the grid was derived, the port registers and spares were
-placed and the hold repair was reworked. The
+cases through them. Rows D6 to D10 came up later, while the grid was derived, the port registers and spares were
+placed, the hold repair was reworked and the release run judged the layout. The
 figures of the covering runs go in ``runs/compact.rst``.
 
 .. list-table::
@@ -342,9 +342,11 @@ figures of the covering runs go in ``runs/compact.rst``.
      - Extra spare clusters fixed where one trial placement put the sequencer (x = 104 um) missed it once the port
        registers moved: the next placement put it at x = 62 um, with 117 spare gates within reach against 142.
      - moderate
-     - Two lines of clusters 15 um apart across the whole stretch of the band where trial placements put the sequencer,
-       the status registers and the ring node (x = 40 to 160 um), in place of the band's middle line there.
-     - The floorplan check's reach test for each of the three units, on every layout.
+     - Two lines of clusters across the whole stretch of the band where trial placements put the sequencer, the status
+       registers and the ring node (x = 40 to 160 um), in place of the band's middle line there. At 15 um apart they
+       still left the sequencer 126 gates on CI's placed layout, so they stand 12 um apart.
+     - The floorplan check's reach test for each of the three units, on the placed and the routed layout (runs c9 and
+       c10, CI run ci-1c).
    * - D9
      - Restitching the chains by clock arrival alone, latest leaf first, cut the scan-in hold buffers to a tenth but
        strung long links across the die. Each link loads a functional ``QN`` net, and setup at the slow corner fell
@@ -353,3 +355,10 @@ figures of the covering runs go in ``runs/compact.rst``.
      - Each chain steps to the nearest leaf group clocked no more than 4 ps later than the last, and to a later group
        only where none is left.
      - Runs c4 and c5 in ``runs/compact.rst``, and the floorplan check's chain tests on the reordered chains.
+   * - D10
+     - Setup repair in the placement stage may rebuffer a reset input's net and leave the port wired straight to its
+       synchronizers. The release run's build of run c10 did so on ``rst_ring_n``, and the sign-off failed it on port
+       buffers, where runs c1 to c9 had kept the buffer by chance.
+     - serious
+     - Once the ports are buffered, every net that joins a port to its buffer alone is kept from repair.
+     - The sign-off's ``electrical`` check (port buffers) on run c11 (so-c3) and in the release run.

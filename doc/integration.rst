@@ -464,7 +464,7 @@ Release 2.0 is release 1.1's function laid out again in a smaller die, with the 
 their pins and spare cells in the base layers. The cell is still ``ofdm_acq``, with release 1.1's
 ports, interfaces, port budgets, register ring and test (``ID`` reads 0xAC02), so the rules above
 hold for it. Its outline, positions, views and figures are its own. ``make compact`` builds it into
-``build/ofdm_acq_compact/``, and the positions and delays below come from its run c9, the layout of
+``build/ofdm_acq_compact/``, and the positions and delays below come from its run c11, the layout of
 release 2.0. Each rail's IR drop is in ``runs/compact.rst``, and the figures in the sections above
 are the releases'.
 
@@ -566,7 +566,7 @@ with it. For i = 0 to 7 and j = 0 to 4:
 
 The clock tree is built as in the releases, with the SRAM branch ahead of the registers, so balance
 the chip's tree to the registers' mean at each clock pin as before. Insertion delays on extracted
-wires of run c9, from the pin to the registers (``make paths``):
+wires of run c11, from the pin to the registers (``make paths``):
 
 .. list-table::
    :header-rows: 1
@@ -577,22 +577,22 @@ wires of run c9, from the pin to the registers (``make paths``):
      - TT mean (ps)
      - FF mean (ps)
    * - ``clk_core``
-     - 10,702
-     - 237.9 / 255.3 / 266.6
-     - 188.4
-     - 150.8
+     - 10,710
+     - 247.3 / 260.2 / 271.4
+     - 192.6
+     - 154.5
    * - ``clk_smp``
      - 570
-     - 133.7 / 142.2 / 145.6
-     - 104.6
-     - 83.5
+     - 122.7 / 134.1 / 137.5
+     - 99.0
+     - 79.6
    * - ``clk_ring``
      - 530
-     - 137.0 / 140.5 / 143.0
-     - 104.8
-     - 85.0
+     - 128.8 / 132.7 / 134.3
+     - 98.7
+     - 79.7
 
-The SRAMs' clock pins are 98.5 to 101.5 ps ahead of the ``clk_core`` mean at SS, and 58.8 to 63.2 ps
+The SRAMs' clock pins are 100.3 to 103.4 ps ahead of the ``clk_core`` mean at SS, and 60.8 to 64.3 ps
 at FF.
 
 The derivative's sign-off holds each rail's static drop at or under 1.70%, so the chip's grid keeps

@@ -400,7 +400,7 @@ Spare cells come in clusters of 16 LVT cells (two SDFHx1, four BUFx2, two each o
 AO22x1, OA21x2 and XOR2x1, and a TIELOx1 that ties every input low), fixed outside the keep-out before any signal cell
 and kept from repair. Clusters stand at most 30 um apart along the middle of the south band and 42 um apart up the west
 band, the channels and the column, so that no row is more than about 20 um from one. Between x = 40 and 160 um two lines
-of clusters 15 um apart take the place of the band's middle line. Trial placements put the sequencer, the status
+of clusters 12 um apart take the place of the band's middle line. Trial placements put the sequencer, the status
 registers and the ring node there, so a change like release 1.1's (4 flops, 142 logic cells and 8 hold pads within
 60 x 54 um) finds enough spares within 30 um of its window. Spare flops are clocked by ``clk_core`` and join its tree,
 have no reset (a change that uses one resets it through a spare gate on D) and are on no scan chain. The floorplan

@@ -1,10 +1,11 @@
 Compact derivative (release 2.0)
 ================================
 
-Runs c1 to c9 in ``runs/runs.csv`` laid out release 1.1's netlist in the derivative's floorplan. Run c9
-is the layout of release 2.0, and the sign-off figures below come from the whole sign-off run so-c1
-on it (``signoff run signoff/ofdm_acq_compact.toml --record``, 10 threads). Flow figures come from the
-flow's own reports on extracted wires. Paths that touch an SRAM rest on its typical-only timing view
+Runs c1 to c11 in ``runs/runs.csv`` laid out release 1.1's netlist in the derivative's floorplan. Run c11
+is the layout of release 2.0. The sign-off figures below come from run so-c3 on it, which renewed the
+record with 24 checks, and from the release run (``runs/signoff.rst``). The whole sign-off run so-c1 on
+run c9 passed every check. Flow figures come from the flow's own reports
+on extracted wires. Paths that touch an SRAM rest on its typical-only timing view
 and are estimates, and so are power and IR, which take 4 mW per SRAM.
 
 Floorplan
@@ -19,15 +20,15 @@ a smaller 3:2 die would need a narrower channel or a shorter band, and no second
 .. image:: compact_placed.png
    :width: 600
 
-Placement after repair (run c9, ``runs/compact_placed.png``): the read side fills the north end of each
+Placement after repair (run c11, ``runs/compact_placed.png``): the read side fills the north end of each
 channel, ``diff_prod`` and the output FIFO the column below the keep-out, and the spare lines the band.
 
 Global routing left no overflow. The congestion map (``runs/compact_congestion.png``, built by
 ``make compact-pictures`` from the guides, worst layer of each 2 um bin against the tracks that the
-25% adjustment leaves) has a median of 0.13 and a 99th percentile of 0.82. Twenty bins go above 1.0,
+25% adjustment leaves) has a median of 0.13 and a 99th percentile of 0.83. Twenty-six bins go above 1.0,
 all at the channels' edges where the SRAM pins escape on M4, and the router closed them with no
-violation. The router's own report gives 11.2% of the tracks used over M2 to M7, with M3 the fullest
-at 21.3% (run c9 folder, global route log).
+violation. The router's own report gives 10.9% of the tracks used over M2 to M7, with M3 the fullest
+at 20.7% (run c11's global route log).
 
 .. image:: compact_congestion.png
    :width: 600
@@ -40,7 +41,7 @@ Run c1 fixed 188 port registers at their pins, but the floorplan check found no 
 the second feeds the output FIFO's handshake. From run c7 on, every register that such an input reaches
 before another register counts. For ``fft_out_ready`` that made the ``fft_out`` output registers first
 registers of two pins, 76 um apart (run c7). Run c8 put the ``fft_out`` group in 44 um of the east edge
-and fixes each register midway between the pins that it serves. On run c9 the check measures 228
+and fixes each register midway between the pins that it serves. On run c11 the check measures 228
 register and pin pairs on 194 registers, the farthest 22.3 um (``fft_out_q[15]``), against 100 to 287 um
 in release 1.0.
 
@@ -48,20 +49,22 @@ The spare clusters of run c1 lay on a grid alone, and ``repair_design`` split th
 684 spare inputs a tie cell of their own. From run c5 the spare gates and tie nets are marked dont-touch
 once wired. Extra clusters at the position where one trial placement put the sequencer missed it
 once the sequencer moved 42 um west (run c7, 117 spare logic gates within reach against 142). Run c9
-has two lines of clusters across the whole stretch of the band where trial placements put the
-sequencer, the status registers and the ring node (``runs/compact_spare_cells.tsv``).
+has two lines of clusters 15 um apart across the whole stretch of the band where trial placements put
+the sequencer, the status registers and the ring node, and passed with 144 gates. CI's check of its
+placed layout, where the sequencer stood 3 um further west, counted 126. From run c10 the lines stand
+12 um apart (``runs/compact_spare_cells.tsv``).
 
 ===================================  ===========  ===========  ============
 Reach (60 x 54 um window + 30 um)    Flops        Buffers      Logic gates
 ===================================  ===========  ===========  ============
-``u_acq_seq`` at (64.5, 27.6) um     32           64           144
-``u_acq_regs`` at (120.2, 37.7) um   36           72           162
-``u_ring_node`` at (118.1, 17.3) um  32           64           144
+``u_acq_seq`` at (62.4, 27.9) um     36           72           162
+``u_acq_regs`` at (118.9, 32.0) um   40           80           180
+``u_ring_node`` at (116.5, 15.3) um  40           80           180
 Needed (release 1.1's change)        4            8            142
 ===================================  ===========  ===========  ============
 
-Run c9 has 816 spare cells in 51 clusters, 1.49% of its 54,702 cells, and no row segment lies more
-than 20.7 um from a cluster.
+Run c11 has 880 spare cells in 55 clusters, 1.62% of its 54,478 cells, and no row segment lies more
+than 20.7 um from a cluster. The reach figures are the same on its placed layout.
 
 Hold
 ----
@@ -80,19 +83,20 @@ launch flop, the skew between leaves (up to 15 ps at the fast corner, more with 
 Global routing's estimate was measured against extraction per endpoint (``make compact-hold-gap``, which
 times every endpoint within 60 ps of hold at the fast corner on the global routes and again on the
 extracted routed database). On this flow the two agree closely, so the 15 ps target before routing had
-no gap to cover, and run c3 lowered it to 5 ps. On run c9:
+no gap to cover, and run c3 lowered it to 5 ps. On run c11:
 
 ==================  =========  ===============================  ========  ==================
 Endpoints           Count      Estimate minus extraction, mean  Median    90% within
 ==================  =========  ===============================  ========  ==================
-Scan inputs         11,681     +0.10 ps                         +0.03 ps  0.90 ps
-Register inputs     10,070     +0.42 ps                         +0.14 ps  3.03 ps
-Output ports        121        +3.83 ps                         +2.97 ps  7.52 ps
-Under 15 ps         505        +0.63 ps                         +0.10 ps  1.92 ps
+Scan inputs         11,675     +0.10 ps                         +0.03 ps  0.93 ps
+Register inputs     10,352     +0.39 ps                         +0.17 ps  2.69 ps
+Output ports        127        +0.00 ps                         -0.20 ps  1.92 ps
+Under 15 ps         408        +0.23 ps                         +0.07 ps  1.30 ps
 ==================  =========  ===============================  ========  ==================
 
-The endpoints that need pads agree within 2 ps for 90% of them. The output ports read up to 7.5 ps
-better on the estimate, but their hold slack is 28 ps or more. The scan class was then fixed where it
+The endpoints that need pads agree within 1.3 ps for 90% of them, and no class is off by more than
+0.4 ps on average. On run c10, before its port nets were kept, the output ports differed by up to
+8.2 ps (90%). The scan class was then fixed where it
 arises. Run c4 stitched each chain again once the tree is built, latest leaf first, and cut the scan
 buffers to 242, but its long links loaded functional ``QN`` nets and setup fell from 24.0 to 3.5 ps.
 Run c5 steps to the nearest leaf group clocked no more than 4 ps later, with eight later steps over
@@ -100,20 +104,20 @@ Run c5 steps to the nearest leaf group clocked no more than 4 ps later, with eig
 place of two to four buffers.
 
 ====================================  ========  ========  ========  ========
-Hold buffers by class                 Rel. 1.0  Run c1    Run c3    Run c9
+Hold buffers by class                 Rel. 1.0  Run c1    Run c3    Run c11
 ====================================  ========  ========  ========  ========
-Scan inputs                           4,137     4,526     2,278     244
-Port registers                        336       562       446       447
-Memory inputs                         18        14        14        22
-Total                                 4,491     5,102     2,738     713
-ECO pads on extracted wires           8         7         136       31
+Scan inputs                           4,137     4,526     2,278     287
+Port registers                        336       562       446       303
+Memory inputs                         18        14        14        9
+Total                                 4,491     5,102     2,738     599
+ECO pads on extracted wires           8         7         136       23
 ====================================  ========  ========  ========  ========
 
 Release 1.0's figure is the script's count on its final layout (the README's 4,487 counts repair
-buffers before routing). Port registers are now the largest class. Of run c9's 447, 190 are the delay
-cells at the input ports; the rest pad the output registers' inputs, which come from logic across the
-die. Hold at the fast corner is 10.1 ps in the flow with ``scan_en`` free and held, and 9.8 ps in the
-sign-off (a shift link in ``u_plc_search.u_divider``, padded to 10.0 ps by the flow).
+buffers before routing). Port registers are now the largest class. Of run c11's 303, 94 are the
+delay cells at the input ports; the rest pad the output registers' inputs, which come from logic
+across the die. Hold at the fast corner is 10.0 ps in the flow with ``scan_en`` free and held, and
+9.8 ps in the sign-off (a shift link padded to 10.0 ps by the flow).
 
 Power grid
 ----------
@@ -125,74 +129,95 @@ the read side's current down to the rails, while the band, fed by two rows of fe
 From run c6 M5 runs at 2.7 um:
 
 =====================  ==============  ==============
-Rail                   Run c1          Run c9 (so-c1)
+Rail                   Run c1          Run c11 (so-c3)
 =====================  ==============  ==============
 VDD                    1.61% (11.3 mV)  1.23% (8.6 mV)
-VSS                    1.69% (11.8 mV)  1.36% (9.5 mV)
-Power at TT, workload  82.39 mW        82.66 mW
+VSS                    1.69% (11.8 mV)  1.25% (8.7 mV)
+Power at TT, workload  82.39 mW        82.55 mW
 =====================  ==============  ==============
 
-The maps of run c9 (``runs/compact_ir_vdd.png``, ``runs/compact_ir_vss.png``, each scaled to its own
-worst drop) still peak in those channels. The IR check ran on the routed layout only. An IR run on
-the floorplan before routing was not made, because a whole flow run takes about two minutes and
-the sign-off's power check needs the routed netlist's parasitics.
+The maps of run c11 (``runs/compact_ir_vdd.png``, ``runs/compact_ir_vss.png``, each scaled to its own
+worst drop) still peak in those channels. An IR run before routing was tried on the placed layout of
+run c10 (run ir-cp) and stopped in the power check, which needs extracted routed nets ("extraction
+found no routed net"). The first IR run is therefore ir-c1 on the first routed layout, two minutes
+of flow after its floorplan, and no IR figure exists for a floorplan alone.
 
 Timing
 ------
 
 ===============================  ============  ============  ============
-Whole sign-off so-c1, run c9     SS            TT            FF
+Sign-off so-c3, run c11        SS            TT            FF
 ===============================  ============  ============  ============
-Setup, ``func``                  +40.2 ps      +245.8 ps     +296.3 ps
-Hold, ``func``                   +12.1 ps      +13.1 ps      +9.8 ps
-Setup, ``shift``                 +5.32 ns      +5.42 ns      +5.47 ns
+Setup, ``func``                  +23.2 ps      +219.9 ps     +278.9 ps
+Hold, ``func``                   +26.2 ps      +14.4 ps      +9.8 ps
+Setup, ``shift``                 +5.34 ns      +5.45 ns      +5.51 ns
 ===============================  ============  ============  ============
 
-The worst setup path at SS in the flow's report (``make paths``) is inside the correlator's dot
-product, ``u_cp_corr.u_dot.pair_q[34]`` to ``result[23]`` at +26.7 ps. The memory read paths have
-406 ps at SS (``u_bank0`` ``rd_out[7]`` into the forward capture) and the memory inputs 379 ps, so the
-read side in the channels keeps the budget. At FF the worst hold is a shift link at +10.1 ps and the
-memory inputs have 23.6 ps.
+The sign-off's worst setup path at SS is the pilot tracker's common-phase sum,
+``u_pilot_track.sum_first`` to ``common_i[27]``, a carry chain of full adders, majority and AOI gates,
+at +23.2 ps. Its worst hold at FF is a shift link in the status registers at +9.8 ps
+(``runs/compact_timing_excerpt.txt``). The flow's own report (``make paths``) gives the same path at
++12.4 ps. The memory read paths have 430 ps at SS (``u_bank0`` ``rd_out[6]`` into the forward
+capture) and the memory inputs 354 ps, so the read side in the channels keeps the budget. At FF the
+memory inputs have 24.5 ps of hold.
 
 =====================  ===========  ===================================  ==========
-Clock (run c9, SS)     Registers    Insertion min / mean / max           Skew
+Clock (run c11, SS)    Registers    Insertion min / mean / max           Skew
 =====================  ===========  ===================================  ==========
-``clk_core``           10,702       237.9 / 255.3 / 266.6 ps            28.7 ps
-``clk_smp``            570          133.7 / 142.2 / 145.6 ps            11.9 ps
-``clk_ring``           530          137.0 / 140.5 / 143.0 ps            6.0 ps
+``clk_core``           10,710       247.3 / 260.2 / 271.4 ps            24.2 ps
+``clk_smp``            570          122.7 / 134.1 / 137.5 ps            14.9 ps
+``clk_ring``           530          128.8 / 132.7 / 134.3 ps            5.5 ps
 =====================  ===========  ===================================  ==========
 
-The SRAM clocks lead the ``clk_core`` mean by 98.5 to 101.5 ps at SS and 58.8 to 63.2 ps at FF.
+The SRAM clocks lead the ``clk_core`` mean by 100.3 to 103.4 ps at SS and 60.8 to 64.3 ps at FF. On
+run c10 the lead was 89.8 to 93.0 ps: the tree step aims 108 ps ahead on estimated wires, and how much
+extraction takes off varies from one tree to the next (8 to 16 ps over these runs).
+
+Port buffers
+------------
+
+The release run so-14 on commit da57fe8 built run c10 again and failed it on one item of the sign-off's
+``electrical`` check::
+
+  FAIL  electrical   12 of 13 items passed
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_ring_n
+
+Setup repair in the placement stage had rebuffered ``rst_ring_n`` and left the port wired to its two
+synchronizers and the scan bypass. Runs c1 to c9 happened to keep that buffer, and run so-c2 had not
+run ``electrical``. From run c11 the compact flow marks every net that joins a port to its buffer alone
+as dont-touch as soon as the ports are buffered, so repair works behind the buffer. ``scan_en`` and
+``scan_mode``, which the port buffering passes over, keep their inverter trees as in release 1.0. On
+run c11 every other port drives its buffer alone, and ``electrical`` passed 13 of 13 (so-c3).
 
 Against release 1.1
 -------------------
 
 =========================================  ===================  ===================
-Figure                                     Release 1.1 (so-13)  Release 2.0 (so-c1)
+Figure                                     Release 1.1 (so-13)  Release 2.0 (so-c3)
 =========================================  ===================  ===================
 Die area                                   78,153.9 um2         59,946.0 um2
 Core area                                  75,815.3 um2         57,905.2 um2
-(Cells + macros) / core, routed            52.2%                68.1%
-Cell area (fill and taps excluded)         9,123.5 um2          8,942.2 um2
-Cells: logic / hold / clock / spare        52,104 / 4,491 /     52,361 / 713 /
-                                           912 / 0              812 / 816
-Wire length (signal nets)                  326,517 um           347,492 um
-Setup slack SS / TT / FF                   +51.3 / +210.6 /     +40.2 / +245.8 /
-                                           +258.1 ps            +296.3 ps
-Hold slack FF / SS / TT                    +9.8 / +21.9 /       +9.8 / +12.1 /
-                                           +14.9 ps             +13.1 ps
-Static IR, VDD / VSS                       1.46% / 1.70%        1.23% / 1.36%
-Power at TT, workload                      82.19 mW             82.66 mW
-SLVT share                                 5.24%                6.1%
+(Cells + macros) / core, routed            52.2%                68.0%
+Cell area (fill and taps excluded)         9,123.5 um2          8,915.9 um2
+Cells: logic / hold / clock / spare        52,104 / 4,491 /     52,035 / 599 /
+                                           912 / 0              964 / 880
+Wire length (signal nets)                  326,517 um           337,920 um
+Setup slack SS / TT / FF                   +51.3 / +210.6 /     +23.2 / +219.9 /
+                                           +258.1 ps            +278.9 ps
+Hold slack FF / SS / TT                    +9.8 / +21.9 /       +9.8 / +26.2 /
+                                           +14.9 ps             +14.4 ps
+Static IR, VDD / VSS                       1.46% / 1.70%        1.23% / 1.25%
+Power at TT, workload                      82.19 mW             82.55 mW
+SLVT share                                 5.24%                3.6%
 DRC windows, release draw                  161 of 805           120 of 600
 =========================================  ===================  ===================
 
 Cell counts by kind come from ``scripts/cell_kinds.py`` on each final DEF, which sorts instances by
-name (spare, hold, clock) and master (taps, fill). The wire is 6.4% longer on a die 23% smaller: the
+name (spare, hold, clock) and master (taps, fill). The wire is 3.5% longer on a die 23% smaller: the
 port registers now stand at the pins, so each port's logic reaches across the die to them, and the
 restitched chains step between leaf groups.
 
-so-c1 gave SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels, faults and record had nothing
+On run c9, so-c1 gave SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels, faults and record had nothing
 to judge (it wrote the record). Bench 17 of 17, coverage 98.2% of lines and 97.5% of branches, mutants
 90% of all and 80% of the control draw (27 of 30 and 16 of 20, as in release 1.1), gate-level
 simulation 24 of 24, DRC on 120 of 600 windows with no judged marker, and 42 of 42 slack items.
@@ -202,7 +227,8 @@ Not run or not met
 
 - Only one floorplan was laid out, and it met the ceiling at the first try, so no second or third
   outline was compared.
-- No IR run was made before routing (see Power grid).
+- No IR figure exists before routing: the sign-off's power check stopped on the placed layout (see
+  Power grid).
 - Spare cells were counted and placed, but no metal-only change was tried on them.
 - The output ports' hold estimate agrees with extraction only to 7.5 ps (90%), outside the 2 ps aimed
   at, but those ports have 28 ps of hold or more.

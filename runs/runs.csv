@@ -62,3 +62,4 @@ ci-3,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit da57fe8 with a
 so-14,build/rel20 (clean checkout),"release run by make signoff SIGNOFF_FLAGS=--release THREADS=14 on commit da57fe8: release 1.0, release 1.1 and run c10 rebuilt",signoff,,,,,,,,,"SIGNOFF PASS ofdm_acq (30 passed) and ofdm_acq_eco (31 passed), own checks pass on both; ofdm_acq_compact FAIL electrical port_buffers (rst_ring_n wired to its synchronizers), stopped"
 c11,build/ofdm_acq_compact,"nets from each port to its buffer kept from repair (dont-touch)",finish,12.4,0.0,10.0,0,0,8915.9,54478,3.6,"every port net drives its buffer alone but scan_en and scan_mode, as in release 1.0; 599 hold buffers; layout of release 2.0"
 so-c3,build/signoff/ofdm_acq_compact_rec,"24 checks of run c11 with --record (all but design, coverage, mutants, gatesim and drc)",signoff,23.2,,9.8,0,,8915.9,,3.6,"PASS 24 of 24, electrical 13 of 13; IR VDD 1.23%, VSS 1.25%; 82.55 mW; 14 figures written to runs/signoff.csv"
+so-15,build/rel21 (clean checkout),"release 2.0 run by make compact-signoff SIGNOFF_FLAGS=--release THREADS=14 on commit 8e2e4d0: run c11 rebuilt",signoff,23.2,,9.8,0,0,8915.9,54478,3.6,"SIGNOFF PASS ofdm_acq_compact, 30 passed, 4 not applicable; record 16 of 16; own checks pass (73, 5, 1, 29, 22, 18); IR 1.23% and 1.25%; DRC 120 of 600 windows; 27 minutes"

@@ -1,6 +1,62 @@
 Sign-off of the routed block
 ============================
 
+Release 2.0 runs on commits 8e2e4d0 and da57fe8
+-------------------------------------------------
+
+Release 2.0, the compact derivative, was signed off on a clean checkout of commit 8e2e4d0, with an
+empty build folder, by::
+
+    make compact-signoff SIGNOFF_FLAGS=--release THREADS=14
+
+The target built release 1.1's patched RTL and netlist, laid out run c11 again and ran the compact
+configuration under the release bars, then the project's own checks on its layout (run so-15). The
+layout came out equal to run c11's, the build gave the committed views (``rebuilt``), and the main
+figures matched ``runs/signoff.csv`` (``record``, 16 of 16)::
+
+    SIGNOFF PASS ofdm_acq_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed on the layout: floorplan and scan 73 of 73 (port registers within 22.3 um,
+880 spare cells, reach of 162 to 180 spare gates), GDS layers 5 of 5, SLVT 3.6%, views check 29 of
+29 (each model within 0.62 ps), scan shift 22 of 22 on the reordered chains and four-state 18 of 18
+(``ID`` reads ac02). The run took 27 minutes on 14 cores, beside three DRC seed runs at low priority.
+
+Releases 1.0 and 1.1 were run the same way on a clean checkout of commit da57fe8 by
+``make signoff SIGNOFF_FLAGS=--release THREADS=14`` (run so-14), which builds and runs all three
+configurations in turn::
+
+    SIGNOFF PASS ofdm_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ofdm_acq_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed on both layouts, with the figures of run so-13. The third configuration, on
+the compact layout of run c10, failed one item, and the run was stopped there::
+
+    FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_ring_n
+
+Commits 49a2e73 and 8e2e4d0 fixed that in the compact flow alone (``runs/compact.rst``, section
+Port buffers). They add a hook to the placement script that release 1.0 does not use, and its
+placement database came out byte for byte as before, so none of its later stages ran again. Release
+1.0's final DEF and both releases' views rebuilt from commit 8e2e4d0 equal those of run so-14. No
+single run of ``make signoff`` has covered all three configurations on commit 8e2e4d0.
+
+=========================  ===========================  ===========================  ===========================
+Figure                     Release 1.0 (so-14)          Release 1.1 (so-14)          Release 2.0 (so-15)
+=========================  ===========================  ===========================  ===========================
+Die area                   78,153.9 um2                 78,153.9 um2                 59,946.0 um2
+Setup slack, SS            +51.3 ps                     +51.3 ps                     +23.2 ps
+Hold slack, FF             +9.8 ps                      +9.8 ps                      +9.8 ps
+Static IR, VDD / VSS       1.46% / 1.70%                1.46% / 1.70%                1.23% / 1.25%
+Power (TT, workload)       82.18 mW                     82.19 mW                     82.55 mW
+Cell area                  9,113.7 um2                  9,123.5 um2                  8,915.9 um2
+Wire length                325,230 um                   326,520 um                   337,920 um
+Mutants (main bench)       27 of 30, 16 of 20           27 of 30, 16 of 20           27 of 30, 16 of 20
+Gate-level runs            24 of 24                     24 of 24                     24 of 24
+DRC                        161 of 805 windows           161 of 805 windows           120 of 600 windows
+=========================  ===========================  ===========================  ===========================
+
+``runs/signoff_excerpt_2_0.txt`` holds the check lines of run so-15 and the own checks' summaries.
+
 Release 1.1 run on commit cc4011e
 ---------------------------------
 
