@@ -284,8 +284,9 @@ figures of the covering runs go in ``runs/compact.rst``.
        a rail, against 54 on VDD and 48 on VSS before, so each feed carries 2.35 mW instead of 1.52 and 1.71 mW. The
        released grid then scales to about 2.2%, which with the chip grid's 0.80% on VSS makes 3.0%.
      - serious
-     - Each rail stays at or under 1.70%, a goal in the derivative's sign-off configuration. The feed offsets are new, M5
-       and M6 are made denser where the IR map shows the drop, and IR is run before routing.
+     - Each rail stays at or under 1.70%, a goal in the derivative's sign-off configuration. The feed offsets are new,
+       and M5 runs at half the released pitch, where the first IR map showed the drop (the channels). The first IR run
+       is on the first routed layout, since the sign-off's power check stops on a layout without routed nets.
      - The sign-off's ``ir`` check on the routed derivative with the goal on ``ir_drop_pct``, each rail's figure in
        ``runs/compact.rst``, and the chip's share in the integration notes.
    * - D2

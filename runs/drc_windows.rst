@@ -88,3 +88,67 @@ The channels between the SRAMs (24 of 36) and the logic band under the middle an
 covered best. No window of any run had a judged marker, so no cause was found to fix in the flow.
 The windows left out are not known to be clean: the sign-off gives no way to choose the windows, and
 the project runs no DRC deck of its own.
+
+Release 2.0
+-----------
+
+The compact die (299.865 x 199.910 um) is cut into 30 x 20 windows of 9.995 um, and each run checks
+120 of the 600. On run c11, the layout of release 2.0, the release run's draw (so-15) and three more
+draws ran, the seeds at low priority beside other runs in 2,563 to 2,608 s each::
+
+  signoff run signoff/ofdm_acq_compact.toml --only drc --seed N -D results=build/ofdm_acq_compact -j 2 --out build/drc_c_sN
+
+=======================================  ========  ========  =====================================
+Run on run c11                           Windows   New       Markers in rules not judged (stock)
+=======================================  ========  ========  =====================================
+Release run so-15, default draw          120       120       67,694
+``--seed 1``                             120       58        70,177
+``--seed 4``                             120       27        70,104
+``--seed 5``                             120       24        69,916
+=======================================  ========  ========  =====================================
+
+Every run passed its three items. Over the four, 229 of the 600 windows were checked:
+
+==================  =========  =====
+Place               Checked    Of
+==================  =========  =====
+Logic band          71         80
+Macro channels      28         34
+Macro edges         86         273
+Over a macro        7          135
+Pin edges           43         96
+East pin edge       13         20
+West pin edge       5          20
+Keep-out edge       5          16
+Keep-out            0          9
+==================  =========  =====
+
+Map of run c11's windows, as above::
+
+  19 .m#m##mmm#mmmmm#mm##mmm##mmkkk
+  18 .mmm#mm#m#mmmmm#mm#mm#m#mmmkkk
+  17 .mmm#mmmm##mmmm#mmmm#mm#mmmkkk
+  16 .mmm#mmmm#mmmm##mm#mmm#mmmm.##
+  15 .mmm#mmm###mmmm#mmmmmmmmmmm###
+  14 .mm##mm#m##mmm##mmmmmmmmmmm###
+  13 .#mm#mmmm##mmmm.mm##mmmmmmm..#
+  12 .mmm#mmmm##mmmm##m#mmmmmmmm..#
+  11 .mmm.mm#m##mmmm#mm#mmmmm#mm##.
+  10 .mmm.mmmm#mm#mm#mm#mmmm##mm##.
+   9 #mmm.mmmm##mmmm#mm##mmm#mm####
+   8 #mmm.mmmm#mmm#m#mm##mmmm#m#.##
+   7 .mmm#mmmm##mmmm.mm##mmm##mm###
+   6 .mm##mmm###mm#m#mm#mmmm#mm####
+   5 ##mm#mmmm##mmmm#m###mmm##m####
+   4 ##mm#mmmm##mmmm#mm#mmmm#mmm###
+   3 ##mm#mmmm##m#mm#mm#mmmm#mmm###
+   2 .#############################
+   1 .################....########.
+   0 ...#############.......##..#..
+
+The east pin edge (13 of 20 windows) and the west pin edge (5 of 20) were covered, and so were 5 of
+the 16 windows at the keep-out's edge. None of the keep-out's own nine windows was drawn, here or in
+the six earlier draws on runs c9 and c10 (runs so-c1, so-dc9 and so-dc10: 237 and 206 windows), so
+more seeds of the same draw are not expected to reach them: the draw appears to pass over windows
+that hold no cell. Those windows hold the M6 and M7 straps and vias that every other window holds
+too. The west edge, where the west band's logic stands beside the pins, was drawn least of the edges.

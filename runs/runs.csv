@@ -63,3 +63,5 @@ so-14,build/rel20 (clean checkout),"release run by make signoff SIGNOFF_FLAGS=--
 c11,build/ofdm_acq_compact,"nets from each port to its buffer kept from repair (dont-touch)",finish,12.4,0.0,10.0,0,0,8915.9,54478,3.6,"every port net drives its buffer alone but scan_en and scan_mode, as in release 1.0; 599 hold buffers; layout of release 2.0"
 so-c3,build/signoff/ofdm_acq_compact_rec,"24 checks of run c11 with --record (all but design, coverage, mutants, gatesim and drc)",signoff,23.2,,9.8,0,,8915.9,,3.6,"PASS 24 of 24, electrical 13 of 13; IR VDD 1.23%, VSS 1.25%; 82.55 mW; 14 figures written to runs/signoff.csv"
 so-15,build/rel21 (clean checkout),"release 2.0 run by make compact-signoff SIGNOFF_FLAGS=--release THREADS=14 on commit 8e2e4d0: run c11 rebuilt",signoff,23.2,,9.8,0,0,8915.9,54478,3.6,"SIGNOFF PASS ofdm_acq_compact, 30 passed, 4 not applicable; record 16 of 16; own checks pass (73, 5, 1, 29, 22, 18); IR 1.23% and 1.25%; DRC 120 of 600 windows; 27 minutes"
+so-dc11,"build/drc_c_s1, s4, s5","drc alone with --seed 1, 4 and 5 on run c11 (2 threads each, low priority)",signoff,,,,,0,,,,"PASS 3 of 3 each; with so-15's draw 229 distinct windows of 600; east edge 13 of 20, west edge 5 of 20, keep-out 0 of 9"
+ci-4,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit 8e2e4d0 with an empty HOME, beside three DRC seed runs at low priority",ci,,,,,,,,,"6 passed, 0 failed; 10 minutes"

@@ -6,7 +6,21 @@ correlator, forwards CP-stripped symbols to the FFT, searches the returned bins 
 shared score path, and tracks phase and timing drift on the scattered pilots, sending corrections back to the front-end. The
 core runs at 1.1 GHz; the block has nine fakeram7_2048x39 SRAMs and about 52,000 placed standard cells.
 
-![Routed block](runs/ofdm_acq_routed.png)
+![Routed block, release 2.0](runs/compact_routed.png)
+
+**Release 2.0.** Release 2.0 is the compact derivative of release 1.1 for the cost-reduced chip: release 1.1's function,
+pins and interfaces (cell `ofdm_acq`, `ID` 0xAC02) laid out again in a die of 299.865 x 199.910 um, 59,946.0 um2 against
+release 1.0's 78,153.9 um2 (23% less). Its port registers stand within 22.3 um of their pins, and 880 spare cells in 55
+clusters wait in the base layers for a metal-only change. It is built by `make compact` from the same checkout
+(`runs/compact.rst`, `doc/spec.rst` section Compact derivative). A clean checkout of commit 8e2e4d0 (tag `v2.0`) gave
+**SIGNOFF PASS** on `signoff/ofdm_acq_compact.toml` under the release bars (`make compact-signoff SIGNOFF_FLAGS=--release`,
+run so-15: 30 passed, 4 with nothing to judge), and every own check passed on its layout.
+
+Releases 1.0 and 1.1 still build from this checkout and sign off: the release run so-14 on commit da57fe8 gave SIGNOFF
+PASS on both, under the release bars and with every own check passing. Its third configuration, an earlier compact
+layout, failed one port-buffer item, which the next two commits fixed in the compact flow alone. Both releases' layouts
+and views rebuilt from commit 8e2e4d0 equal so-14's (`runs/signoff.rst`). No single `make signoff` run has yet covered
+all three configurations on commit 8e2e4d0. Later commits change only documents and run records.
 
 **Release 1.1.** Release 1.1 is release 1.0 with one functional ECO: `STATUS` bit 12 `SEARCH_EXHAUSTED`, a sticky
 bit set when the PLC search has tried every offset without a detection, and `ID` 0xAC02 (`doc/interface.rst`, section
@@ -15,7 +29,7 @@ patches in `eco/` (`runs/eco_release_1_1.rst`). `make signoff SIGNOFF_FLAGS=--re
 commit, with an empty build folder, rebuilt release 1.0 and the ECO layout and gave **SIGNOFF PASS** on both configurations under the release bars:
 `signoff/ofdm_acq.toml` on release 1.0's layout (30 checks passed, 4 with nothing to judge) and `signoff/ofdm_acq_eco.toml`
 on the ECO layout (31 passed, 3 with nothing to judge). Every check of the project's own passed on both layouts in the same
-run (so-13, `runs/signoff.rst`). Later commits change only documents and run records.
+run (so-13, `runs/signoff.rst`).
 
 **Release 1.0** (commit 2b4b28c, tag `v1.0`) is still built by `make finish` from the frozen RTL in `rtl/`, which the ECO
 leaves unchanged, and still signs off in the same run. `signoff/pending` has no row. `runs/` holds the records of every
@@ -23,31 +37,32 @@ run.
 
 ## Targets and results
 
-The table gives release 1.0's figures, from its release run (`runs/signoff.rst`, run so-11 in `runs/runs.csv`, the
-layout of run 13 built again from the checkout), `LANES` = 8. Release 1.1 meets the same targets with the figures in the
-next section.
+The table gives release 1.0's figures from its release run (`runs/signoff.rst`, run so-11 in `runs/runs.csv`, the layout
+of run 13 built again from the checkout) and release 2.0's from its release run so-15 on the layout of run c11 (`runs/compact.rst`), both at
+`LANES` = 8. Release 2.0's sign-off figures come from its release run so-15. Release 1.1 meets the same targets with the figures in the next section.
 
-| Target (specification) | Result | Status |
-| --- | --- | --- |
-| `clk_core` 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 3% setup uncertainty, 5% OCV | setup slack +51.3 ps at SS, +210.9 ps at TT, +258.1 ps at FF | met |
-| Hold at FF, 8 ps uncertainty | hold slack +9.8 ps at FF, +14.7 ps at TT, +21.5 ps at SS | met |
-| `clk_smp` 204.8 MHz, `clk_ring` 100 MHz, asynchronous | crossings check passes (9 of 9) | met |
-| Port budgets (east 410/360 ps, west 2.2 ns/450 ps, north 400 ps, south 4.0 ns) | sdc and constrained checks pass; port registers within 9.1 ps of the mean clock arrival at SS; worst interface slack +125.0 ps (east input, `runs/critical_paths.rst`) | met |
-| Modes `func` and `shift` (scan shift at 100 MHz) | both timed at SS, TT and FF; shift setup slack +5.35 ns at SS | met |
-| Full scan | 16 chains (0-13 `clk_core`, 14 `clk_smp`, 15 `clk_ring`), 756-757 flops on core chains, 11,682 scan flops; shift simulation of the final netlist passes every chain | met |
-| Clock gating | one gate per lane, correlator, buffer writer, tracker and score path | in the RTL |
-| Outline 3:2 at 50% starting utilization | die 342.39 x 228.26 um (78,153.9 um2, the limits' goal 78,100 to 78,200), core 338.31 x 224.10 um, (cells + macros) / core = 50.09% on the frozen netlist | met, fixed at RTL freeze |
-| NE keep-out 30 x 30 um: no cells, no routing on M1-M5 | 0 cells and 0 nets on M1-M5 in the square (floorplan check) | met |
-| Layers M1-M7 only; no shape on M8, M9 or vias above M7 in the GDS | routing M2-M7; GDS layer check: 0 shapes on V7, M8, V8, M9, V9 | met |
-| Static IR 2.5% per rail, M7 feed points at 40 um pitch, 4 mW per SRAM | VDD 1.46% (10.2 mV), VSS 1.70% (11.9 mV), 82.2 mW at TT on the workload run; the rest of the 2.5% is the chip grid's share (`doc/integration.rst`) | met |
-| IR and routing close with straps on M6/M7 | 0 opens, 0 shorts, 0 router violations on 62,453 signal nets | met |
-| SLVT at most 28% of cells | 5.25% (3,013 of 57,391) | met |
-| Throughput: 8K symbol's search and tracking within 8,256 cycles | `symbol_cycles` 8,242 (workload run) | met |
-| About 50,000 placed cells, nine fakeram7_2048x39 | 49,102 after synthesis, 52,013 after detailed placement, 57,391 routed (4,487 hold buffers); macro area 30,482.8 um2 | `LANES` = 8, the nearest setting |
-| Bench, coverage, mutants (release bars: main bench alone) | 12 of 12 main runs pass; coverage 98.2% of lines, 97.5% of branches; mutants 27 of 30 and 16 of 20. The 13 extra runs also pass (coverage run of commit 2b4b28c) | met |
-| DRC and LVS | the deck's 258 rules pass on the 161 of 805 windows of the release run, and on 313 distinct windows over it and four `--seed` runs (`runs/drc_windows.rst`); 58,660 markers in 14 rules that stock blocks also break are not judged. LVS passes (metal and vias traced to the cells' pins; the kit has no device-level deck) | met, with those limits |
-| Gate-level simulation | every run on the synthesized and the final netlist, from three random starts and from all ones (24 of 24) | met |
-| Hand-off views | the committed abstract and Liberty views equal the rebuilt ones (rebuilt, 4 of 4); each model within 0.69 ps of the routed block's own timing at SS, TT and FF, and the abstract read as the chip reads it (`make views-check`, 29 of 29) | met |
+| Target (specification) | Release 1.0 | Release 2.0 | Status |
+| --- | --- | --- | --- |
+| `clk_core` 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 3% setup uncertainty, 5% OCV | setup slack +51.3 ps at SS, +210.9 ps at TT, +258.1 ps at FF | +23.2 ps at SS, +219.9 ps at TT, +278.9 ps at FF | met |
+| Hold at FF, 8 ps uncertainty | hold slack +9.8 ps at FF, +14.7 ps at TT, +21.5 ps at SS | +9.8 ps at FF, +14.4 ps at TT, +26.2 ps at SS | met |
+| `clk_smp` 204.8 MHz, `clk_ring` 100 MHz, asynchronous | crossings check passes (9 of 9) | the same | met |
+| Port budgets (east 410/360 ps, west 2.2 ns/450 ps, north 400 ps, south 4.0 ns) | sdc and constrained checks pass; port registers within 9.1 ps of the mean clock arrival at SS; worst interface slack +125.0 ps (east input, `runs/critical_paths.rst`) | sdc and constrained checks pass; worst interface slack +111.5 ps in the flow's report (east input, `fft_out_ready`) | met |
+| Modes `func` and `shift` (scan shift at 100 MHz) | both timed at SS, TT and FF; shift setup slack +5.35 ns at SS | the same; +5.34 ns at SS | met |
+| Full scan | 16 chains (0-13 `clk_core`, 14 `clk_smp`, 15 `clk_ring`), 756-757 flops on core chains, 11,682 scan flops; shift simulation of the final netlist passes every chain | 16 chains, 11,686 scan flops, stitched again by clock leaf after the tree; shift simulation passes every chain (22 of 22) | met |
+| Clock gating | one gate per lane, correlator, buffer writer, tracker and score path | the same RTL | in the RTL |
+| Outline 3:2 at 50% starting utilization; release 2.0: die at most 60,000 um2 | die 342.39 x 228.26 um (78,153.9 um2, the limits' goal 78,100 to 78,200), core 338.31 x 224.10 um, (cells + macros) / core = 50.09% on the frozen netlist | die 299.865 x 199.910 um (59,946.0 um2), core 295.81 x 195.75 um, (cells + macros) / core = 65.6% on the synthesized netlist, 68.0% routed | met, fixed at RTL freeze; release 2.0 under its ceiling |
+| NE keep-out 30 x 30 um: no cells, no routing on M1-M5 | 0 cells and 0 nets on M1-M5 in the square (floorplan check) | the same | met |
+| Layers M1-M7 only; no shape on M8, M9 or vias above M7 in the GDS | routing M2-M7; GDS layer check: 0 shapes on V7, M8, V8, M9, V9 | the same | met |
+| Static IR 2.5% per rail, M7 feed points at 40 um pitch, 4 mW per SRAM; release 2.0 at most 1.70% per rail | VDD 1.46% (10.2 mV), VSS 1.70% (11.9 mV), 82.2 mW at TT on the workload run; the rest of the 2.5% is the chip grid's share (`doc/integration.rst`) | VDD 1.23% (8.6 mV), VSS 1.25% (8.7 mV), 82.5 mW; 40 feed points a rail | met |
+| IR and routing close with straps on M6/M7 | 0 opens, 0 shorts, 0 router violations on 62,453 signal nets | 0 opens, 0 shorts, 0 router violations, no global route overflow | met |
+| SLVT at most 28% of cells | 5.25% (3,013 of 57,391) | 3.6% | met |
+| Throughput: 8K symbol's search and tracking within 8,256 cycles | `symbol_cycles` 8,242 (workload run) | the same RTL and bench: 8,242 | met |
+| About 50,000 placed cells, nine fakeram7_2048x39 | 49,102 after synthesis, 52,013 after detailed placement, 57,391 routed (4,487 hold buffers); macro area 30,482.8 um2 | 48,927 after synthesis, 54,478 routed: 52,035 logic, 599 hold, 964 clock, 880 spare | `LANES` = 8, the nearest setting |
+| Port registers within 30 um of their pins (release 2.0) | 100 to 287 um | 228 register and pin pairs, the farthest 22.3 um (floorplan check) | met in release 2.0 |
+| Bench, coverage, mutants (release bars: main bench alone) | 12 of 12 main runs pass; coverage 98.2% of lines, 97.5% of branches; mutants 27 of 30 and 16 of 20. The 13 extra runs also pass (coverage run of commit 2b4b28c) | release 1.1's bench on its patched RTL: 12 of 12 and the 17 extra runs; coverage 98.2% / 97.5%; mutants 27 of 30 and 16 of 20 (so-15) | met |
+| DRC and LVS | the deck's 258 rules pass on the 161 of 805 windows of the release run, and on 313 distinct windows over it and four `--seed` runs (`runs/drc_windows.rst`); 58,660 markers in 14 rules that stock blocks also break are not judged. LVS passes (metal and vias traced to the cells' pins; the kit has no device-level deck) | DRC passes on the 120 of 600 windows of so-15 and on 229 over it and three `--seed` runs; 67,694 markers in the 15 stock rules not judged; LVS passes | met, with those limits |
+| Gate-level simulation | every run on the synthesized and the final netlist, from three random starts and from all ones (24 of 24) | 24 of 24 | met |
+| Hand-off views | the committed abstract and Liberty views equal the rebuilt ones (rebuilt, 4 of 4); each model within 0.69 ps of the routed block's own timing at SS, TT and FF, and the abstract read as the chip reads it (`make views-check`, 29 of 29) | rebuilt 4 of 4; `make compact-views-check` passes (29 of 29), each model within 0.62 ps | met |
 
 ### Release 1.1 against release 1.0
 
@@ -72,54 +87,62 @@ is `runs/eco_release_1_1.rst`, with a picture of the area that changed (`runs/ec
 ## Views of each release
 
 The chip's top level receives these views of a routed block. `make finish` builds release 1.0's into `build/ofdm_acq/`,
-and `make eco` builds release 1.1's into `build/ofdm_acq_eco/`; `make signoff` builds both. Both name the cell
-`ofdm_acq` and have the same pins and outline, so a chip reads one release's views.
+`make eco` builds release 1.1's into `build/ofdm_acq_eco/` and `make compact` builds release 2.0's into
+`build/ofdm_acq_compact/`; `make signoff` builds all three. All name the cell `ofdm_acq` with the same pins, so a chip
+reads one release's views. Releases 1.0 and 1.1 share an outline, and release 2.0 has its own.
 
-| View | Release 1.0 | Release 1.1 |
-| --- | --- | --- |
-| Layout (GDS, M1-M7) | `build/ofdm_acq/8_final.gds` | `build/ofdm_acq_eco/8_final.gds` |
-| Abstract (LEF), committed | `views/ofdm_acq.lef` | `views/ofdm_acq_eco.lef` |
-| Timing models (Liberty, SS, TT, FF), committed | `views/ofdm_acq_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_eco_slow.lib`, `_typical.lib`, `_fast.lib` |
-| Netlist | `8_final.v` in the results folder | the same |
-| Parasitics (SPEF) | `8_final.spef`, `8_final_slow.spef`, `8_final_typical.spef`, `8_final_fast.spef` | the same |
-| Constraints (SDC) | `8_final.sdc` (mode `func`), `constraints/ofdm_acq_shift.sdc` (mode `shift`) | the same |
-| Scan chains | `scan_chains.tsv` in the results folder | the same; chains 1, 2 and 15 are longer |
+| View | Release 1.0 | Release 1.1 | Release 2.0 |
+| --- | --- | --- | --- |
+| Layout (GDS, M1-M7) | `build/ofdm_acq/8_final.gds` | `build/ofdm_acq_eco/8_final.gds` | `build/ofdm_acq_compact/8_final.gds` |
+| Abstract (LEF), committed | `views/ofdm_acq.lef` | `views/ofdm_acq_eco.lef` | `views/ofdm_acq_compact.lef` |
+| Timing models (Liberty, SS, TT, FF), committed | `views/ofdm_acq_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_eco_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_compact_slow.lib`, `_typical.lib`, `_fast.lib` |
+| Netlist | `8_final.v` in the results folder | the same | the same |
+| Parasitics (SPEF) | `8_final.spef`, `8_final_slow.spef`, `8_final_typical.spef`, `8_final_fast.spef` | the same | the same |
+| Constraints (SDC) | `8_final.sdc` (mode `func`), `constraints/ofdm_acq_shift.sdc` (mode `shift`) | the same | the same |
+| Scan chains | `scan_chains.tsv` in the results folder | the same; chains 1, 2 and 15 are longer | `scan_chains_ordered.tsv`, stitched again by clock leaf |
+| Spare cells | none | none | `runs/compact_spare_cells.tsv` |
 
 The netlists, GDS and SPEF are not committed, since they are large build products that make writes again exactly.
 `doc/integration.rst` tells you how to place, feed, clock, time and test two copies, and what differs between the
 releases.
 
-Not checked for either release:
+Not checked for any release:
 
-- No chip-level run has read the views. `make views-check` compares them with the block alone.
+- No chip-level run has read the views. `make views-check` and `make compact-views-check` compare them with the block
+  alone.
 - The SRAM timing comes from a typical-only view, so every path through an SRAM is an estimate.
-- DRC ran on a sample of windows: 313 of 805 distinct windows over release 1.0's release run and four `--seed` runs,
-  and the windows of release 1.1's release run. The east pin edge, the west edge and the keep-out were checked least.
+- DRC ran on a sample of windows: 313 of 805 distinct windows over release 1.0's release run and four `--seed` runs, the
+  windows of release 1.1's release run, and 229 of 600 over release 2.0's release run and three `--seed` runs. None
+  of release 2.0's nine keep-out windows was drawn in seven draws (`runs/drc_windows.rst`).
 - LVS traces metal and vias only. There is no device-level deck for the kit.
-- The IR drop is static, and power rests on 4 mW per SRAM. No dynamic drop or current density is judged.
+- The IR drop is static, and power rests on 4 mW per SRAM. No dynamic drop or current density is judged. Release 2.0's
+  IR ran on routed layouts only: on its placed layout the sign-off's power check stops without routed nets.
 - The shift mode has no timing model.
+- No metal-only change has been tried on release 2.0's spare cells.
 
 Open weaknesses, none of which fails a check:
 
-- The port registers lie far from their pins: the `fft_out_*` flops 140 to 287 um, the `plc_*` flops 170 to 237 um and
-  the `fe_corr_*` flops 100 to 128 um, where the specification first placed them within 30 um. Their interfaces meet
-  timing, but moving them needs a new layout, so neither release changes it.
-- The base layers carry no spare cells, so a late change such as release 1.1's uses every layer, as a metal-only change
-  cannot.
-- Seven mutants of the draw survive within the bars, each traced to no visible effect at the ports (`runs/mutants.rst`).
-  No mutant of the draw falls in release 1.1's new logic; it was tested by the new runs and by hand-made faults only.
+- Releases 1.0 and 1.1 keep their port registers far from their pins (`fft_out_*` 140 to 287 um, `plc_*` 170 to 237 um,
+  `fe_corr_*` 100 to 128 um) and have no spare cells. Release 2.0 fixes both in its new layout.
+- Release 2.0's spares within reach of the sequencer, the status registers and the ring node are 162 to 180 logic gates
+  against the 142 of a change like release 1.1's, so a change much larger than that would reach further. Only one
+  floorplan of release 2.0 was laid out; it met the area ceiling at once, so no other was compared.
+- Seven mutants of the draw survive within the bars, each traced to no visible effect at the ports (`runs/mutants.rst`),
+  the same in all three configurations. No mutant of the draw falls in release 1.1's new logic; it was tested by the new
+  runs and by hand-made faults only.
 - The bin pipeline check and the lock sweep's monitor run in the extra bench only, because they look inside the design.
   The release bars count the main bench alone, and release 1.1's new runs are all in the extra bench.
 - Release 1.1's bench: the same-cycle run (`exhausted_same_cycle`) finds the snapshot's ring cycle by the `SMP_DROP`
   sticky bit and then places bit 12's clear there; `RUN` cleared or a sample reset in the exact cycle of the last
   offsets' frame end is specified in `doc/interface.rst` but not run; bit 12 is checked at `STATUS` reads, not on the ring
   node's register.
-- `build/eco_src/` is one folder that `make eco`, `make ci` and `make eco-signoff` share, so two of them must not run at
-  once in one checkout.
+- `build/eco_src/` is one folder that `make eco`, `make compact`, `make ci` and the sign-off targets share, so two of them
+  must not run at once in one checkout.
 - A dry run (`make -n signoff`) starts the sign-off, because its recipe calls make.
 
-CI (`.ci/run`, which runs `make ci THREADS=12`) passed its 5 steps in 13 minutes on a clean checkout of commit cc4011e
-with an empty `HOME` and nothing else running, against an aim of 20 minutes (run ci-1 in `runs/runs.csv`).
+CI (`.ci/run`, which runs `make ci THREADS=12`) passed its 6 steps, with the new `ci-compact`, in 10 minutes on a clean
+checkout of commit 8e2e4d0 with an empty `HOME`, beside three DRC runs at low priority, against an aim of 20 minutes (run
+ci-4 in `runs/runs.csv`).
 
 ## RTL freeze
 
@@ -127,7 +150,9 @@ The RTL is frozen at commit 4771a8f (the last change to `rtl/`). Every later cha
 report, a design review row or a failing test. The outline above is the one that the 50% rule gives on the netlist of that
 RTL, and `flow/floorplan.tcl` holds it fixed. Release 1.1's change is not in `rtl/`: it is the patch `eco/rtl.patch`
 (with `eco/tb.patch`, `eco/model.patch` and `eco/four_state.patch` for the bench, the model and the four-state run),
-which `make eco-src` applies to a copy under `build/eco_src/`.
+which `make eco-src` applies to a copy under `build/eco_src/`. Release 2.0 synthesizes that same patched copy and needed
+no further RTL change: its die is set by the macro row, not by the cell area, and `flow/compact/floorplan.tcl` fails if
+it exceeds 60,000 um2.
 
 ## Build and test
 
@@ -138,7 +163,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off's lock, design, bench, coverage and mutants checks; applies the release 1.1 patches to a copy under
 `build/eco_src/` and runs the ECO configuration's lock, design and bench checks on it; then the flow through global placement with the
 equivalence check of that netlist against the RTL, the early sign-off on the placed layout, and the floorplan and scan
-target check. Other targets:
+target check; and last the compact derivative's lock, its flow through global placement with its early sign-off and
+floorplan check, and the equivalence of that netlist with the patched RTL. Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -146,10 +172,14 @@ target check. Other targets:
 | `make finish` | Routed block with GDS, netlist, SPEF and SDC, then the views for the chip (`make views`) |
 | `make views-check` | Compares each corner's timing model with the routed block's own timing, and checks the abstract as the chip reads it |
 | `make views-update` | Copies the built abstract and Liberty views into `views/`, to be committed with a change that moves them |
-| `make signoff` | Rebuilds release 1.0 from the checkout to GDS and then the ECO layout of release 1.1, and runs both sign-off configurations and the project's own checks on both layouts |
+| `make signoff` | Rebuilds release 1.0 from the checkout to GDS, then the ECO layout of release 1.1 and the compact layout of release 2.0, and runs the three sign-off configurations and the project's own checks on each layout |
 | `make eco` | Release 1.1: applies the patches in `eco/` to a copy under `build/eco_src/`, synthesizes it, and changes release 1.0's final database into the ECO layout with its GDS, netlist, SPEF, SDC, chain file and views, under `build/ofdm_acq_eco/` (`eco-synth`, `eco-apply` run its first steps alone) |
 | `make eco-signoff` | The ECO configuration `signoff/ofdm_acq_eco.toml` on the ECO layout, then the project's own checks on it (`eco-checks-final`, `eco-views-check`, scan shift and four-state runs on the patched copy); `make signoff` ends with it |
 | `make eco-views-update`, `make eco-picture` | Copies the ECO's views into `views/`; draws the area that the ECO changed (`runs/eco_area.png`) |
+| `make compact` | Release 2.0: release 1.1's netlist through the compact floorplan (`flow/compact/`) and the release's later stages to GDS and views under `build/ofdm_acq_compact/`; `compact-floorplan` to `compact-eco` run single stages |
+| `make compact-signoff` | The compact configuration `signoff/ofdm_acq_compact.toml` on that layout, then the project's own checks on it (`compact-checks-final`, `compact-views-check`, scan shift and four-state runs); `make signoff` ends with it |
+| `make compact-views-update`, `compact-pictures`, `compact-spare-table` | Copies the derivative's views into `views/`; draws its placement, routed layout, congestion and IR maps into `runs/`; writes the spare cluster table `runs/compact_spare_cells.tsv` |
+| `make compact-hold-gap`, `make hold-classes HOLD_RESULTS=FOLDER STAGE=8_final` | Hold per endpoint on global routing's estimate against extraction, by class; hold buffers of a layout by the class of endpoint that they pad |
 | `make paths RESULTS=FOLDER` | Worst paths of the routed block by kind (registers, SRAMs, each port interface, shift, hold) and each clock's insertion delay at SS, TT and FF, under `PATHS_DIR` |
 | `make -f scripts/checks.mk scan-sim` | Shifts a pattern through every scan chain of the final netlist |
 | `make -f scripts/checks.mk four-state` | Four-state run: no control output unknown after reset |
@@ -172,5 +202,6 @@ tools named in `tools/README.rst`, with their versions and the step each one run
 - `doc/integration.rst`: notes for the chip's top-level owner.
 - `tests/README.rst`: the reference model's signal and the case file formats.
 - `runs/eco_release_1_1.rst`: the ECO of release 1.1, its method, changes, frozen figures and timing before and after.
+- `runs/compact.rst`: the compact derivative's runs, hold repair, grid, timing and comparison with release 1.1.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
