@@ -395,6 +395,8 @@ buffers and inverters. An input with logic before its registers (``fft_bin_valid
 ``fft_out_ready`` behind the output FIFO's handshake) has as first registers all that it reaches before any other
 register. The floorplan fixes each register on the free site nearest the middle of the pins that it serves, before any
 other cell. The ``fft_out`` output registers serve their own pin and ``fft_out_ready``'s, so that group spans 44 um.
+Once the ports are buffered, each net between a port and its buffer is kept from repair, so that no port meets logic
+directly.
 
 Spare cells come in clusters of 16 LVT cells (two SDFHx1, four BUFx2, two each of INVx1, NAND2x1 and NOR2x1, one each of
 AO22x1, OA21x2 and XOR2x1, and a TIELOx1 that ties every input low), fixed outside the keep-out before any signal cell
