@@ -128,13 +128,13 @@ the channels whose width holds no M7 feed column (B2|B3, C's channel), where two
 the read side's current down to the rails, while the band, fed by two rows of feed points, stayed low.
 From run c6 M5 runs at 2.7 um:
 
-=====================  ==============  ==============
-Rail                   Run c1          Run c11 (so-c3)
-=====================  ==============  ==============
-VDD                    1.61% (11.3 mV)  1.23% (8.6 mV)
-VSS                    1.69% (11.8 mV)  1.25% (8.7 mV)
-Power at TT, workload  82.39 mW        82.55 mW
-=====================  ==============  ==============
+=====================  ================  ================
+Rail                   Run c1            Run c11 (so-c3)
+=====================  ================  ================
+VDD                    1.61% (11.3 mV)   1.23% (8.6 mV)
+VSS                    1.69% (11.8 mV)   1.25% (8.7 mV)
+Power at TT, workload  82.39 mW          82.55 mW
+=====================  ================  ================
 
 The maps of run c11 (``runs/compact_ir_vdd.png``, ``runs/compact_ir_vss.png``, each scaled to its own
 worst drop) still peak in those channels. An IR run before routing was tried on the placed layout of
@@ -146,7 +146,7 @@ Timing
 ------
 
 ===============================  ============  ============  ============
-Sign-off so-c3, run c11        SS            TT            FF
+Sign-off so-c3, run c11          SS            TT            FF
 ===============================  ============  ============  ============
 Setup, ``func``                  +23.2 ps      +219.9 ps     +278.9 ps
 Hold, ``func``                   +26.2 ps      +14.4 ps      +9.8 ps
@@ -161,13 +161,13 @@ at +23.2 ps. Its worst hold at FF is a shift link in the status registers at +9.
 capture) and the memory inputs 354 ps, so the read side in the channels keeps the budget. At FF the
 memory inputs have 24.5 ps of hold.
 
-=====================  ===========  ===================================  ==========
-Clock (run c11, SS)    Registers    Insertion min / mean / max           Skew
-=====================  ===========  ===================================  ==========
-``clk_core``           10,710       247.3 / 260.2 / 271.4 ps            24.2 ps
-``clk_smp``            570          122.7 / 134.1 / 137.5 ps            14.9 ps
-``clk_ring``           530          128.8 / 132.7 / 134.3 ps            5.5 ps
-=====================  ===========  ===================================  ==========
+===================  =========  ==========================  =======
+Clock (run c11, SS)  Registers  Insertion min / mean / max  Skew
+===================  =========  ==========================  =======
+``clk_core``         10,710     247.3 / 260.2 / 271.4 ps    24.2 ps
+``clk_smp``          570        122.7 / 134.1 / 137.5 ps    14.9 ps
+``clk_ring``         530        128.8 / 132.7 / 134.3 ps    5.5 ps
+===================  =========  ==========================  =======
 
 The SRAM clocks lead the ``clk_core`` mean by 100.3 to 103.4 ps at SS and 60.8 to 64.3 ps at FF. On
 run c10 the lead was 89.8 to 93.0 ps: the tree step aims 108 ps ahead on estimated wires, and how much
