@@ -266,6 +266,30 @@ synchronized ``RUN`` low sends the sequencer to idle, a synchronized ``rst_smp_n
 and a core reset resets the sequencer and drops the event. A loss of lock cannot coincide with it, since it happens only
 while tracking.
 
+Halt on an exhausted search (from release 2.1). ``CTRL`` bit 2 ``HALT_ON_EXHAUST`` is part of the configuration: a write
+of it sets ``CFG_PENDING`` like any other configuration write, and the core takes the bit with the rest of the held set
+while idle. While the taken bit is 1, the end of the last offset's frame, which sets ``SEARCH_EXHAUSTED`` as above, sends
+the sequencer to idle instead of timing search, and the sequencer stays idle, halted, for as long as ``RUN`` stays set.
+Forwarding stops as for any return to idle, and no restart is made. The halt ends in two ways only:
+
+* ``RUN`` cleared. The sequencer is idle already; setting ``RUN`` again starts acquisition from idle as usual, with any
+  configuration that the core took while halted (the core takes a configuration while idle, halted or not).
+* A core reset. It resets the sequencer and ends the halt; the core then takes the configuration again and, since
+  ``RUN`` is still set, starts a new acquisition. Software that must stay halted through a core reset clears ``RUN``
+  before it asserts ``rst_core_n``: while the core is in reset the ring refuses every access, so ``RUN`` cannot be
+  cleared then.
+
+A sample-domain reset while halted leaves the sequencer halted. The same-cycle rules above stand with the bit set: a
+synchronized ``RUN`` low, a synchronized ``rst_smp_n`` or a core reset in the cycle of the last frame's end decides the
+next state as above, and neither ``SEARCH_EXHAUSTED`` nor the halt is set. With the bit 0, every behaviour is that of
+release 2.0.
+
+``STATUS`` has no halt bit. Software knows a halt by the pattern idle (bits 10:9 = 0) with ``RUN`` set, ``CFG_VALID``
+and ``SEARCH_EXHAUSTED`` all together. Idle with ``RUN`` and ``CFG_VALID`` alone is no halt: it also shows after every
+start, because the sequencer state in ``STATUS`` changes only with the next status snapshot, a few ring cycles after
+the core left idle. Software therefore clears ``SEARCH_EXHAUSTED`` through ``STICKY_CLEAR`` before it sets ``RUN``
+again, so that a halt is never read where there is none.
+
 After the first detection the block is locked. h0 stays where it is. Symbols f ``PLC_FRAME`` + t after the row 1 symbol, with
 t = 0 to 7, carry rows 1 to 8, and each frame's preamble is scored at those symbols. A frame whose best sum reaches
 ``SUM_THRESH`` gives a ``plc_valid`` report and clears the miss count. A frame that falls short is a miss. A frame in which
@@ -357,7 +381,7 @@ unchanged.
      - ``CTRL``
      - rw
      - 0x0000
-     - bit 0 ``RUN``, bit 1 ``FFT_MODE`` (0 4K, 1 8K)
+     - bit 0 ``RUN``, bit 1 ``FFT_MODE`` (0 4K, 1 8K), bit 2 ``HALT_ON_EXHAUST`` (from release 2.1)
    * - 0x01
      - ``CP_LEN``
      - rw
@@ -423,8 +447,8 @@ unchanged.
    * - 0x3F
      - ``ID``
      - ro
-     - 0xAC02
-     - 0xAC01 in release 1.0
+     - 0xAC03
+     - 0xAC03 from release 2.1, 0xAC02 in releases 1.1 and 2.0, 0xAC01 in release 1.0
 
 Status bits cross from the core through synchronizers, so ``STATUS`` follows the core a few ring cycles late. The sticky
 events, ``SEARCH_EXHAUSTED`` among them, are collected in the core between snapshots and reach the ring node together on
@@ -442,7 +466,8 @@ and ``CFG_PENDING`` clears unless another write came after the copy, in which ca
 write during acquisition therefore shows ``CFG_PENDING`` until you clear ``RUN``.
 
 ``RUN`` crosses on its own and is taken at any time. Setting it starts acquisition from idle, once a configuration has been
-taken since the last core reset (``CFG_VALID``). Clearing it returns the sequencer to idle from any state.
+taken since the last core reset (``CFG_VALID``). Clearing it returns the sequencer to idle from any state, and ends a
+halt after an exhausted search (from release 2.1).
 
 Test
 ----
