@@ -324,3 +324,5 @@ hold-classes:
 -include ci.mk
 include eco/eco.mk
 include flow/compact/compact.mk
+include eco/metal/src.mk
+include eco/metal/metal.mk
