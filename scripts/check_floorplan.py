@@ -422,7 +422,7 @@ def read_chains(path):
     return rows
 
 
-def check_chains(block, path, spares=False):
+def check_chains(block, path, spares=False, used=frozenset()):
     print("-- scan chains", flush=True)
     rows = read_chains(path)
     chains = {}
@@ -434,7 +434,8 @@ def check_chains(block, path, spares=False):
     counted = collections.Counter(listed)
     twice = sorted(name for name, count in counted.items() if count > 1)
     flops = {name for name, inst in instances.items() if inst.findITerm("SI") is not None and inst.findITerm("SE") is not None}
-    spare_flops = {name for name in flops if spares and name.startswith("spare_")}
+    # A spare flop that a metal change used is a scan flop like any other, and must be in a chain
+    spare_flops = {name for name in flops if spares and name.startswith("spare_") and name not in used}
     flops -= spare_flops
     left_out = sorted(flops - set(listed))
     report("chains/complete", not twice and not left_out,
@@ -446,9 +447,11 @@ def check_chains(block, path, spares=False):
     report("chains/unscanned", not unscannable, f"{len(plain_flops) - len(unscannable)} flops with an asynchronous reset stay out of the chains"
            + (f"; plain flops without scan: {some(unscannable)}" if unscannable else ""))
     if spares:
-        chained = sorted({name for name in listed if name.startswith("spare_")})
-        report("chains/spares", not chained, f"{len(chained)} spare cells in chains" + (f": {some(chained)}" if chained else "")
-               + f", {len(spare_flops)} spare scan flops left out")
+        chained = sorted({name for name in listed if name.startswith("spare_") and name not in used})
+        used_chained = sorted({name for name in listed if name in used})
+        report("chains/spares", not chained, f"{len(chained)} unused spare cells in chains" + (f": {some(chained)}" if chained else "")
+               + f", {len(spare_flops - set(listed))} unused spare scan flops left out, {len(used_chained)} used spare flops chained"
+               + (f" ({some(used_chained)})" if used_chained else ""))
     for chain in sorted(chains):
         cells = sorted(chains[chain])
         problems = []
@@ -636,20 +639,40 @@ def check_port_registers(block, dbu):
 
 
 def read_spares(path):
+    """{instance: (cluster, master, x_um, y_um, used)}. A metal change's table adds a sixth column, used (yes or no)."""
     rows = {}
+    columns = ["cluster", "instance", "master", "x_um", "y_um"]
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
-        if header != ["cluster", "instance", "master", "x_um", "y_um"]:
-            raise RuntimeError(f"{path}: header {header} is not cluster, instance, master, x_um, y_um")
+        if header not in (columns, columns + ["used"]):
+            raise RuntimeError(f"{path}: header {header} is not cluster, instance, master, x_um, y_um and an optional used")
         for number, line in enumerate(handle, 2):
             fields = line.rstrip("\n").split("\t")
             try:
-                if len(fields) != 5 or plain(fields[1]) in rows:
+                if len(fields) != len(header) or plain(fields[1]) in rows:
                     raise ValueError
-                rows[plain(fields[1])] = (int(fields[0]), fields[2], float(fields[3]), float(fields[4]))
+                used = fields[5] if len(fields) > 5 else "no"
+                if used not in ("yes", "no"):
+                    raise ValueError
+                rows[plain(fields[1])] = (int(fields[0]), fields[2], float(fields[3]), float(fields[4]), used == "yes")
             except ValueError:
                 raise RuntimeError(f"{path}:{number}: unreadable or repeated row {line.strip()!r}") from None
     return rows
+
+
+def read_marks(path):
+    """Dont-touch marks of the database: {(kind, name): marked}, kind instance or net."""
+    marks = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["kind", "name", "dont_touch"]:
+            raise RuntimeError(f"{path}: header {header} is not kind, name, dont_touch")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or fields[0] not in ("instance", "net") or fields[2] not in ("0", "1"):
+                raise RuntimeError(f"{path}:{number}: unreadable row {line.strip()!r}")
+            marks[(fields[0], plain(fields[1]))] = fields[2] == "1"
+    return marks
 
 
 def spare_kind(master):
@@ -669,9 +692,9 @@ def distance_to_box(x, y, box):
     return (dx * dx + dy * dy) ** 0.5
 
 
-def check_spares(block, dbu, path):
+def check_spares(block, dbu, path, table, marks=None):
     print("-- spare cells", flush=True)
-    table = read_spares(path)
+    used = {name for name, row in table.items() if row[4]}
     spares, clusters, others, standard = {}, {}, collections.Counter(), 0
     units = {unit: [] for unit in SPARE_UNITS}
     for inst in block.getInsts():
@@ -693,7 +716,7 @@ def check_spares(block, dbu, path):
     extra = sorted(set(spares) - set(table))
     moved = []
     for name in sorted(set(table) & set(spares)):
-        cluster, master, x, y = table[name]
+        cluster, master, x, y, _ = table[name]
         inst = spares[name]
         cell_x, cell_y = inst.getLocation()
         if inst.getMaster().getName() != master:
@@ -706,7 +729,8 @@ def check_spares(block, dbu, path):
     problems += [f"differ: {some(moved, 3)}"] if moved else []
     added = f"; {sum(others.values())} other instances start with spare_ ({some(f'{count} {master}' for master, count in others.most_common())})" if others else ""
     report("spares/table", bool(table) and not problems, ("; ".join(problems) if problems else
-           f"{len(spares)} spare cells in {len(clusters)} clusters match the {len(table)} rows of {path} (instances, masters, positions within 1 nm)") + added)
+           f"{len(spares)} spare cells in {len(clusters)} clusters match the {len(table)} rows of {path} (instances, masters, positions within 1 nm)")
+           + (f", {len(used)} marked used" if used else "") + added)
     if not clusters:
         report("spares/found", False, "no instance named spare_<cluster>_<kind>_<n> or spare_<cluster>_tie")
         return
@@ -744,9 +768,11 @@ def check_spares(block, dbu, path):
     report("spares/keepout", not inside_keepout, f"{len(inside_keepout)} spare cells in the north-east {KEEPOUT_UM:.0f} um square"
            + (f": {some(inside_keepout)}" if inside_keepout else ""))
 
-    # trace every spare pin: inputs to the cluster's tie cell, flop clocks to clk_core, outputs open
+    # trace every unused spare's pins: inputs to the cluster's tie cell, flop clocks to clk_core, outputs open
     untied, unclocked, driving, inputs = [], [], [], 0
     for name, inst in cells:
+        if name in used:
+            continue
         tie = f"spare_{re.fullmatch(SPARE_NAME, name).group(1)}_tie"
         for iterm in inst.getITerms():
             pin = iterm.getMTerm().getName()
@@ -767,10 +793,15 @@ def check_spares(block, dbu, path):
                     driving.append(f"{name}/{pin} drives {some(loads, 2)}")
     report("spares/tie_inputs", not untied, f"{len(untied)} of {inputs} spare inputs not on their cluster's tie cell: {some(untied, 3)}" if untied else
            f"{inputs} spare inputs (flop clocks aside) on their cluster's tie cell")
-    flops = sum(is_register(inst.getMaster()) for _, inst in cells)
+    flops = sum(is_register(inst.getMaster()) for name, inst in cells if name not in used)
     report("spares/clock", flops > 0 and not unclocked, f"{len(unclocked)} of {flops} spare flops not clocked from clk_core: {some(unclocked, 3)}" if unclocked else
-           f"{flops} spare flops clocked from port clk_core")
-    report("spares/outputs_open", not driving, f"{len(driving)} spare outputs drive pins: {some(driving, 3)}" if driving else "no spare output drives a pin")
+           f"{flops} spare flops clocked from port clk_core" + (" (used ones aside)" if used else ""))
+    report("spares/outputs_open", not driving, f"{len(driving)} spare outputs drive pins: {some(driving, 3)}" if driving else
+           "no spare output drives a pin" + (" (used ones aside)" if used else ""))
+    if used:
+        check_used_spares(spares, used)
+    if marks is not None:
+        check_spare_marks(spares, marks)
 
     # take the spares' share of the standard cells, taps, fill and decap aside
     share = 100 * len(spares) / standard if standard else 0.0
@@ -810,6 +841,76 @@ def check_spares(block, dbu, path):
         report(f"spares/reach/{unit}", all(counts[kind] >= least for kind, least in REACH_LEAST.items()),
                f"{len(members)} cells around ({middle_x:.1f}, {middle_y:.1f}) um, window ({x0:.1f}, {y0:.1f}) to ({x1:.1f}, {y1:.1f}) um: "
                + ", ".join(f"{counts[kind]} {kind}" for kind in REACH_LEAST) + " (at least " + ", ".join(str(least) for least in REACH_LEAST.values()) + ")")
+
+
+def check_used_spares(spares, used):
+    """A used spare: every data input driven and one off the tie cell, an output that drives logic, flops on a clock
+    port and on scan_en. Placement, threshold and scan order are checked with the other spares and the chains."""
+    floating, tied_only, unloaded, unclocked, unenabled, clocks = [], [], [], [], [], collections.Counter()
+    used = used & set(spares)
+    for name in sorted(used):
+        inst = spares[name]
+        tie = f"spare_{re.fullmatch(SPARE_NAME, name).group(1)}_tie"
+        if name == tie:
+            continue
+        register = is_register(inst.getMaster())
+        data = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()
+                and not (register and iterm.getMTerm().getName() in ("CLK", "SE", "SI"))]
+        on_tie = 0
+        for iterm in data:
+            driver, port = driver_of(iterm.getNet())
+            if driver is None and port is None:
+                floating.append(f"{name}/{iterm.getMTerm().getName()}")
+            elif driver is not None and plain(driver.getInst().getName()) == tie:
+                on_tie += 1
+        if data and on_tie == len(data):
+            tied_only.append(name)
+
+        # a flop's output also feeds the next flop's SI, which does not count as logic
+        loads = []
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                net = iterm.getNet()
+                loads += [other for other in net.getITerms() if not same_pin(other, iterm) and not other.isOutputSignal()
+                          and other.getMTerm().getName() != "SI"]
+                loads += list(net.getBTerms())
+        if not loads:
+            unloaded.append(name)
+        if not register:
+            continue
+        source, _ = trace_back(inst.findITerm("CLK"), through_clock_gates=True)
+        if source is None or hasattr(source, "getInst") or plain(source.getName()) not in set(CHAIN_CLOCKS.values()):
+            unclocked.append(f"{name}/CLK from {describe(source)}")
+        else:
+            clocks[plain(source.getName())] += 1
+        source, inversions = trace_back(inst.findITerm("SE"))
+        if source is None or hasattr(source, "getInst") or plain(source.getName()) != "scan_en" or inversions % 2:
+            unenabled.append(f"{name}/SE from {describe(source)}" + (" inverted" if inversions % 2 else ""))
+    gates = len([name for name in used if not is_register(spares[name].getMaster())])
+    report("spares/used_inputs", not floating and not tied_only,
+           "; ".join(([f"undriven: {some(floating, 3)}"] if floating else []) + ([f"every data input on the tie cell: {some(tied_only, 3)}"] if tied_only else []))
+           or f"{len(used)} used spare cells, every data input driven and one at least off the tie cell")
+    report("spares/used_outputs", not unloaded, f"{len(unloaded)} used spare cells drive no logic: {some(unloaded, 3)}" if unloaded else
+           f"{len(used)} used spare cells ({gates} gates) each drive logic")
+    flops = len(used) - gates
+    if flops:
+        report("spares/used_clock", not unclocked, f"{len(unclocked)} of {flops} used spare flops off every clock port: {some(unclocked, 3)}" if unclocked else
+               f"{flops} used spare flops clocked from a clock port: " + ", ".join(f"{count} from {clock}" for clock, count in sorted(clocks.items())))
+        report("spares/used_scan_enable", not unenabled, f"{len(unenabled)} of {flops} used spare flops not enabled by scan_en: {some(unenabled, 3)}" if unenabled else
+               f"{flops} used spare flops with SE from port scan_en")
+
+
+def check_spare_marks(spares, marks):
+    """Every spare gate and tie cell, used or not, and every cluster's tie net keep their dont-touch mark."""
+    gates = sorted(name for name, inst in spares.items() if not is_register(inst.getMaster()))
+    missing = [name for name in gates if ("instance", name) not in marks]
+    cleared = [name for name in gates if marks.get(("instance", name)) is False]
+    nets = sorted(name for kind, name in marks if kind == "net")
+    cleared_nets = [name for name in nets if not marks[("net", name)]]
+    problems = ([f"not in the marks: {some(missing, 3)}"] if missing else []) + ([f"not dont-touch: {some(cleared, 3)}"] if cleared else [])
+    problems += [f"tie nets not dont-touch: {some(cleared_nets, 3)}"] if cleared_nets else []
+    report("spares/dont_touch", bool(gates) and not problems, "; ".join(problems) if problems else
+           f"{len(gates)} spare gates and tie cells and {len(nets)} tie nets dont-touch")
 
 
 def read_sources(path):
@@ -865,7 +966,8 @@ def main():
     parser.add_argument("--def", dest="def_file", default=None, help="placed DEF (3_1_gpl or later; default: the profile's 3_1_gpl.def)")
     parser.add_argument("--netlist", default=None, help="synthesized netlist that sized the floorplan (default: the profile's 1_synth.v)")
     parser.add_argument("--chains", default=None, help="chain, position, instance, clock, polarity (default: the profile's scan_chains.tsv)")
-    parser.add_argument("--spares", default=None, help="compact profile: cluster, instance, master, x_um, y_um (default: the profile's spare_cells.tsv)")
+    parser.add_argument("--spares", default=None, help="compact profile: cluster, instance, master, x_um, y_um and an optional used (default: the profile's spare_cells.tsv)")
+    parser.add_argument("--marks", default=None, help="compact profile: kind, name, dont_touch of the spare cells and tie nets, read from the database")
     parser.add_argument("--tech-lef", default=None, help="technology LEF of the flow (default: the Makefile's TECH_LEF)")
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts")
     parser.add_argument("--makefile", default="Makefile")
@@ -888,6 +990,8 @@ def main():
     inputs = {"DEF": args.def_file, "netlist": args.netlist, "chains": args.chains, "technology LEF": tech_lef, "flow": args.flow, "Makefile": args.makefile, "power configuration": args.power_config}
     if compact:
         inputs["spares"] = args.spares
+    if compact and args.marks:
+        inputs["marks"] = args.marks
     print("-- inputs" + (" (compact profile)" if compact else ""), flush=True)
     absent = [f"{label} {path}" for label, path in inputs.items() if not path or not os.path.exists(path)]
     absent += [path for path in cell_lefs if not os.path.isfile(path)]
@@ -922,10 +1026,11 @@ def main():
     check_keepout(block, dbu)
     check_pins(block, dbu, width, profile["east_pin_top"])
     check_macros(block, dbu, settings if compact else None)
-    check_chains(block, args.chains, spares=compact)
+    table = read_spares(args.spares) if compact else {}
+    check_chains(block, args.chains, spares=compact, used={name for name, row in table.items() if row[4]})
     if compact:
         check_port_registers(block, dbu)
-        check_spares(block, dbu, args.spares)
+        check_spares(block, dbu, args.spares, table, read_marks(args.marks) if args.marks else None)
     check_feed_points(block, dbu, args.power_config)
     check_layers(block, def_text)
     return finish()
