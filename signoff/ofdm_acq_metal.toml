@@ -129,7 +129,7 @@ plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit", "+test=bad_preamble_
             "+test=lock_sweep", "+test=exhausted", "+test=exhausted_same_cycle", "+test=plc_search_run_cleared",
             "+test=plc_search_rst_core"]
 
-# The chip's abstract and timing models of the compact layout, committed under views/ beside the releases'
+# The chip's abstract and timing models of the metal-only layout, committed under views/ beside the releases'
 [[rebuilt]]
 committed = "views/ofdm_acq_metal.lef"
 built = "$results/views/ofdm_acq_metal.lef"
