@@ -239,12 +239,12 @@ views-check: views $(foreach corner,$(CORNERS_VIEWS),$(VIEWS_CHECK)/$(corner)_fl
 
 # Sign-off: the flow to GDS and views from this checkout, every check of the sign-off configuration in
 # both modes, then the project's own checks of the routed block; then the same for the ECO layout of
-# release 1.1 (eco/eco.mk) and for the compact layout of release 2.0 (flow/compact/compact.mk)
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# release 1.1 (eco/eco.mk), the compact layout of release 2.0 (flow/compact/compact.mk) and the
+# metal-only change of release 2.1 (eco/metal/metal.mk) (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-signoff: finish eco compact
+signoff: finish eco compact metal-layout
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  || { echo "== signoff: the sign-off run failed"; failed=1; }; \
@@ -255,6 +255,7 @@ signoff: finish eco compact
 	  || { echo "== signoff: the scan shift or four-state run failed"; failed=1; }; \
 	$(MAKE) --no-print-directory eco-signoff || { echo "== signoff: the sign-off of the ECO layout failed"; failed=1; }; \
 	$(MAKE) --no-print-directory compact-signoff || { echo "== signoff: the sign-off of the compact layout failed"; failed=1; }; \
+	$(MAKE) --no-print-directory metal-signoff || { echo "== signoff: the sign-off of the metal-only change failed"; failed=1; }; \
 	test $$failed -eq 0
 
 # CI: synthesis through global placement, then equivalence of that netlist with the RTL

@@ -2,11 +2,11 @@
 
 SIGNOFF_CONFIG := signoff/ofdm_acq.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-eco ci-flow ci-early ci-floorplan ci-compact
+CI_STEPS := ci-signoff ci-eco ci-flow ci-early ci-floorplan ci-compact ci-metal
 RESULTS ?= build/ofdm_acq
 PLACED_DEF := $(RESULTS)/3_1_gpl.def
 
-.PHONY: ci ci-signoff ci-eco ci-early ci-floorplan ci-compact checks-final
+.PHONY: ci ci-signoff ci-eco ci-early ci-floorplan ci-compact ci-metal checks-final
 
 # Run every step, even after a failure, and count them
 ci:
@@ -35,6 +35,12 @@ ci-eco: eco-src
 ci-compact: eco-src
 	signoff run signoff/ofdm_acq_compact.toml --only lock --out build/signoff_ci_compact -j $(THREADS)
 	$(MAKE) --no-print-directory compact-ci-flow compact-equiv
+
+# the metal-only change of release 2.1, without its layout: its configuration's lock, design and bench, and
+# the synthesis of the patched RTL proved equal to that RTL
+ci-metal: metal-src
+	signoff run signoff/ofdm_acq_metal.toml --only lock,design,bench --out build/signoff_ci_metal -j $(THREADS)
+	$(MAKE) --no-print-directory metal-equiv-synth
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early -j $(THREADS)
