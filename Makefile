@@ -327,3 +327,4 @@ include eco/eco.mk
 include flow/compact/compact.mk
 include eco/metal/src.mk
 include eco/metal/metal.mk
+include eco/metal/layout.mk

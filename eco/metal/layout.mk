@@ -1,0 +1,65 @@
+# Layout of the metal-only change: release 2.0's final database with the spares connected, the changed nets
+# routed on M2 to M4 around every other net, and the wiring spliced back into release 2.0's DEF
+
+METAL_CHANGE := eco/metal/change.tsv
+METAL_START := $(COMPACT_RESULTS)/8_final.odb
+
+.PHONY: metal-apply metal-route metal-layout metal-picture
+
+# spares connected and pins moved on release 2.0's database; the nets that gain a pin lose their wiring
+$(METAL_HASHES)/apply: $(METAL_START) $(METAL_CHANGE) eco/metal/apply.tcl flow/setup.tcl flow/checks.tcl FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(METAL_RESULTS)/7_metal.odb $(METAL_RESULTS)/7_metal.def $(METAL_RESULTS)/metal_reroute.txt $(METAL_RESULTS)/metal_cut.tsv \
+  $(METAL_RESULTS)/metal_changes.tsv &: $(METAL_HASHES)/apply
+	$(call pnr_stage_env,metal_2_apply,RESULTS=$(METAL_RESULTS) METAL_START=$(METAL_START) METAL_CHANGE=$(METAL_CHANGE),eco/metal/apply.tcl)
+
+metal-apply: $(METAL_RESULTS)/7_metal.def
+
+# twigs to the pins that nets lost, cut below M4
+$(METAL_RESULTS)/7_metal_cut.def $(METAL_RESULTS)/metal_route.txt $(METAL_RESULTS)/metal_cut_report.tsv &: \
+  $(METAL_RESULTS)/7_metal.def $(METAL_RESULTS)/metal_cut.tsv $(METAL_RESULTS)/metal_reroute.txt eco/metal/wires.py
+	cp $(METAL_RESULTS)/metal_reroute.txt $(METAL_RESULTS)/metal_route.txt
+	python3 eco/metal/wires.py cut --def $(METAL_RESULTS)/7_metal.def --pins $(METAL_RESULTS)/metal_cut.tsv \
+	  --route $(METAL_RESULTS)/metal_route.txt --out $(METAL_RESULTS)/7_metal_cut.def --report $(METAL_RESULTS)/metal_cut_report.tsv
+
+# the changed nets routed in a session of their own, every other net held as special wiring
+$(METAL_HASHES)/route: $(METAL_RESULTS)/7_metal_cut.def $(METAL_RESULTS)/metal_route.txt eco/metal/route_held.tcl \
+                       flow/setup.tcl $(TECH_LEF) FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(METAL_RESULTS)/metal_routed.def $(METAL_RESULTS)/metal_route_drc.rpt &: $(METAL_HASHES)/route
+	$(call pnr_stage_env,metal_3_route,RESULTS=$(METAL_RESULTS) METAL_DEF=$(METAL_RESULTS)/7_metal_cut.def \
+	  METAL_ROUTE=$(METAL_RESULTS)/metal_route.txt,eco/metal/route_held.tcl)
+	@if grep -q '^violation type' $(METAL_RESULTS)/metal_route_drc.rpt; then \
+	  echo "== metal_3_route: the router left violations"; grep -A3 '^violation type' $(METAL_RESULTS)/metal_route_drc.rpt; exit 1; fi
+
+metal-route: $(METAL_RESULTS)/metal_routed.def
+
+# the new wiring spliced into the cut DEF, then the final database, netlist, parasitics and GDS
+$(METAL_RESULTS)/8_final.def: $(METAL_RESULTS)/7_metal_cut.def $(METAL_RESULTS)/metal_routed.def \
+  $(METAL_RESULTS)/metal_route.txt eco/metal/wires.py
+	python3 eco/metal/wires.py splice --def $(METAL_RESULTS)/7_metal_cut.def --routed $(METAL_RESULTS)/metal_routed.def \
+	  --nets $(METAL_RESULTS)/metal_route.txt --out $@
+
+$(METAL_HASHES)/finish: $(METAL_RESULTS)/8_final.def $(SDC_FUNC) eco/metal/finish.tcl flow/gds.py flow/setup.tcl \
+                        flow/checks.tcl flow/metrics.tcl flow/clocks.tcl $(CELL_GDS) FORCE
+	$(call update_hash,$(PNR_DONT_USE))
+
+$(METAL_RESULTS)/8_final.odb $(METAL_RESULTS)/8_final.v $(METAL_RESULTS)/8_final.sdc $(METAL_RESULTS)/8_final.spef \
+  $(METAL_RESULTS)/8_final.gds &: $(METAL_HASHES)/finish
+	@mkdir -p $(METAL_RESULTS)/tech
+	cp $(TECH_LEF) $(METAL_RESULTS)/tech/
+	$(call pnr_stage_env,metal_4_final,RESULTS=$(METAL_RESULTS),eco/metal/finish.tcl)
+	$(call run_stage,metal_4_gds,$(LAYOUT_EDITOR) -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(METAL_RESULTS)/8_final.def -rd gds_file=$(METAL_RESULTS)/8_final.gds -rd top=$(DESIGN) \
+	  -rd tech_lef=$(abspath $(TECH_LEF)) -rd lefs='$(CELL_LEFS)' -rd gds_files='$(CELL_GDS)')
+
+# the chain file traced through the new netlist, and the spare table with the used spares marked
+$(METAL_RESULTS)/scan_chains.tsv: $(METAL_RESULTS)/8_final.v $(COMPACT_RESULTS)/scan_chains_ordered.tsv eco/metal/records.py
+	python3 eco/metal/records.py chains --chains $(COMPACT_RESULTS)/scan_chains_ordered.tsv --netlist $< --out $@
+
+$(METAL_RESULTS)/spare_cells.tsv: $(COMPACT_RESULTS)/spare_cells.tsv $(METAL_CHANGE) eco/metal/records.py
+	python3 eco/metal/records.py spares --spares $< --change $(METAL_CHANGE) --out $@
+
+metal-layout: $(METAL_RESULTS)/8_final.gds $(METAL_RESULTS)/scan_chains.tsv $(METAL_RESULTS)/spare_cells.tsv

@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+"""Chain file and spare table of the metal-only change"""
+
+import argparse
+import csv
+import re
+import sys
+from collections import defaultdict
+
+
+# instances and their pin nets from a flat structural netlist
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    instances = {}
+    for match in re.finditer(r'^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);', text, re.M | re.S):
+        master, name, body = match.groups()
+        if master in ('module', 'input', 'output', 'wire', 'inout'):
+            continue
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', body))
+        instances[name.lstrip('\\').strip()] = (master, {pin: net.lstrip('\\').strip() for pin, net in pins.items()})
+    return instances
+
+
+def chains(args):
+    instances = read_netlist(args.netlist)
+    loads = defaultdict(list)
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin not in ('Y', 'QN', 'Q'):
+                loads[net].append((name, pin))
+
+    # next flop on the chain: through buffers, delay cells and inverters to exactly one SI pin
+    def follow(flop):
+        ends = []
+        stack = [(instances[flop][1]['QN'], 0)]
+        seen = set()
+        while stack:
+            net, inversions = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if re.fullmatch(r'scan_out\[\d+\]', net):
+                ends.append((net, inversions))
+            for name, pin in loads[net]:
+                if pin == 'SI':
+                    ends.append((name, inversions))
+                elif pin == 'A' and re.match(r'(BUF|HB|INV)', instances[name][0]):
+                    flip = 1 if instances[name][0].startswith('INV') else 0
+                    stack.append((instances[name][1]['Y'], inversions + flip))
+        if len(ends) > 1:
+            sys.exit(f'records: {flop} reaches {len(ends)} scan inputs')
+        return ends[0] if ends else (None, 0)
+
+    with open(args.chains) as handle:
+        rows = list(csv.DictReader(handle, delimiter='\t'))
+    first = {}
+    lengths = defaultdict(int)
+    for row in rows:
+        lengths[row['chain']] += 1
+        if row['position'] == '0':
+            first[row['chain']] = row
+    with open(args.out, 'w') as out:
+        out.write('chain\tposition\tinstance\tclock\tpolarity\n')
+        for chain in sorted(first, key=int):
+            row = first[chain]
+            flop = row['instance']
+            polarity = row['polarity']
+            position = 0
+            while flop is not None:
+                out.write(f'{chain}\t{position}\t{flop}\t{row["clock"]}\t{polarity}\n')
+                if flop not in instances:
+                    break
+                flop, inversions = follow(flop)
+                position += 1
+                # each QN-only scan flop inverts, and so does each inverter on the way
+                if (1 + inversions) % 2:
+                    polarity = '-' if polarity == '+' else '+'
+            print(f'records: chain {chain}: {position + 1} entries, {lengths[chain]} before the change')
+
+
+def spares(args):
+    used = {}
+    with open(args.change) as handle:
+        for line in handle:
+            if line.startswith('#') or not line.strip():
+                continue
+            kind, name, _, function = line.rstrip('\n').split('\t')
+            if kind in ('gate', 'flop'):
+                used[name] = function
+    with open(args.spares) as handle:
+        rows = list(csv.DictReader(handle, delimiter='\t'))
+    names = {row['instance'] for row in rows}
+    missing = sorted(set(used) - names)
+    if missing:
+        sys.exit(f'records: not in the spare table: {", ".join(missing)}')
+    with open(args.out, 'w') as out:
+        out.write('cluster\tinstance\tmaster\tx_um\ty_um\tused\n')
+        for row in rows:
+            mark = 'yes' if row['instance'] in used else 'no'
+            out.write(f'{row["cluster"]}\t{row["instance"]}\t{row["master"]}\t{row["x_um"]}\t{row["y_um"]}\t{mark}\n')
+    print(f'records: {len(used)} of {len(rows)} spares used')
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest='command', required=True)
+    chain = sub.add_parser('chains')
+    chain.add_argument('--chains', required=True, help="release 2.0's chain file")
+    chain.add_argument('--netlist', required=True)
+    chain.add_argument('--out', required=True)
+    spare = sub.add_parser('spares')
+    spare.add_argument('--spares', required=True, help="release 2.0's spare table")
+    spare.add_argument('--change', required=True)
+    spare.add_argument('--out', required=True)
+    args = parser.parse_args()
+    chains(args) if args.command == 'chains' else spares(args)
+
+
+if __name__ == '__main__':
+    main()
