@@ -2,6 +2,10 @@
 # routed on M2 to M4 around every other net, and the wiring spliced back into release 2.0's DEF
 
 METAL_CHANGE := eco/metal/change.tsv
+
+# Spacing of the changed nets in the routing session (um): one free track on M2 to M4. Without it, coupling to
+# the rerouted nets moved 63 untouched endpoints by more than 1 ps at the slow corner (up to 13 ps).
+METAL_SPACING := M2 0.054 M3 0.054 M4 0.072
 METAL_START := $(COMPACT_RESULTS)/8_final.odb
 
 .PHONY: metal-apply metal-route metal-layout metal-picture
@@ -26,11 +30,11 @@ $(METAL_RESULTS)/7_metal_cut.def $(METAL_RESULTS)/metal_route.txt $(METAL_RESULT
 # the changed nets routed in a session of their own, every other net held as special wiring
 $(METAL_HASHES)/route: $(METAL_RESULTS)/7_metal_cut.def $(METAL_RESULTS)/metal_route.txt eco/metal/route_held.tcl \
                        flow/setup.tcl $(TECH_LEF) FORCE
-	$(call update_hash,$(PNR_DONT_USE))
+	$(call update_hash,$(PNR_DONT_USE) $(METAL_SPACING))
 
 $(METAL_RESULTS)/metal_routed.def $(METAL_RESULTS)/metal_route_drc.rpt &: $(METAL_HASHES)/route
 	$(call pnr_stage_env,metal_3_route,RESULTS=$(METAL_RESULTS) METAL_DEF=$(METAL_RESULTS)/7_metal_cut.def \
-	  METAL_ROUTE=$(METAL_RESULTS)/metal_route.txt,eco/metal/route_held.tcl)
+	  METAL_ROUTE=$(METAL_RESULTS)/metal_route.txt METAL_SPACING='$(METAL_SPACING)',eco/metal/route_held.tcl)
 	@if grep -q '^violation type' $(METAL_RESULTS)/metal_route_drc.rpt; then \
 	  echo "== metal_3_route: the router left violations"; grep -A3 '^violation type' $(METAL_RESULTS)/metal_route_drc.rpt; exit 1; fi
 

@@ -53,6 +53,14 @@ foreach name [dict keys $route] {
   }
 }
 
+# Route the changed nets one free track apart from other wires, so that the wires held beside them keep
+# nearly the coupling that they had
+create_ndr -name metal_spaced -spacing $::env(METAL_SPACING)
+foreach name [dict keys $route] {
+  assign_ndr -ndr metal_spaced -net $name
+}
+puts "metal: [dict size $route] nets routed at the spacing $::env(METAL_SPACING)"
+
 # route on M2 to M4 alone, so that no via reaches M5
 set_routing_layers -signal M2-M4 -clock M2-M4
 global_route -congestion_report_file $::env(RESULTS)/metal_route_congestion.rpt

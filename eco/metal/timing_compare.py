@@ -87,7 +87,7 @@ def main():
     with open(args.changes) as handle:
         for row in csv.DictReader(handle, delimiter='\t'):
             if row['pin'] in ('D', 'SI', 'SE'):
-                direct.add(f'{row["instance"]}/{row["pin"]}')
+                direct.add(f'{row["instance"]}/{row["pin"]}'.replace('\\', ''))
 
     failed = 0
     with open(args.report, 'w') as report:
@@ -95,7 +95,7 @@ def main():
                      'affected\taffected_worst_setup_ps\taffected_worst_hold_ps\tdirect_worst_setup_ps\t'
                      'direct_worst_hold_ps\n')
         for name in sorted(os.listdir(args.after)):
-            match = re.fullmatch(r'(\w+)_(func|shift)\.tsv', name)
+            match = re.fullmatch(r'(slow|typical|fast)_(func|shift)\.tsv', name)
             if not match:
                 continue
             corner, mode = match.groups()

@@ -256,7 +256,9 @@ def main():
             new_pins = re.findall(r'\( (\S+) (\S+) \)', new_entry.split('+')[0])
             if sorted(old_pins) != sorted(new_pins):
                 sys.exit(f'wires: net {net} has other pins in {args.routed}')
-            entries[by_plain[net]] = new_entry
+            # The spacing rule of the routing session only kept the new wires apart from the held ones; their
+            # widths are the default, so the spliced DEF needs no rule of its own.
+            entries[by_plain[net]] = re.sub(r' \+ NONDEFAULTRULE metal_spaced', '', new_entry)
         print(f'wires: spliced the wiring of {len(nets)} nets')
 
     with open(args.out, 'w') as handle:
