@@ -31,7 +31,7 @@ METAL_VIEWS_LIBS := $(foreach corner,$(CORNERS_VIEWS),$(METAL_RESULTS)/views/$(M
 METAL_VIEWS_LEF := $(METAL_RESULTS)/views/$(METAL_NAME).lef
 
 # Set this to the layout's run in runs/runs.csv before make metal-views-update, since the committed views name it.
-METAL_VIEWS_LAYOUT ?= an unrecorded run
+METAL_VIEWS_LAYOUT := run m1
 
 .PHONY: metal-views metal-views-update metal-views-check metal-checks-final metal-signoff metal-equiv metal-equiv-synth
 
