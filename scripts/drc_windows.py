@@ -117,6 +117,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--keepout", type=float, default=30.0)
+    parser.add_argument("--nets", help="file of net names: report the windows that their wiring crosses")
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -170,6 +171,49 @@ def main():
             else:
                 line += "."
         print(f"map {row:2d} {line}")
+
+    # the windows that the listed nets' wiring crosses, drawn or not
+    if args.nets:
+        with open(args.nets) as handle:
+            names = {line.strip() for line in handle if line.strip()}
+        crossed = wiring_windows(args.def_file, names, pitch_x, pitch_y)
+        drawn = sorted(cell for cell in crossed if cell in checked)
+        missing = sorted(cell for cell in crossed if cell not in checked)
+        print(f"drc_windows: the wiring of {len(names)} nets crosses {len(crossed)} windows, {len(drawn)} drawn")
+        for cell in drawn:
+            print(f"drc_windows: drawn ({cell[0]}, {cell[1]}) by {', '.join(checked[cell])}")
+        for cell in missing:
+            print(f"drc_windows: not drawn ({cell[0]}, {cell[1]})")
+
+
+# windows that each wire segment and via of the named nets touches
+def wiring_windows(path, names, pitch_x, pitch_y):
+    cells = set()
+    found = set()
+    with open(path) as handle:
+        text = handle.read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS")
+    for entry in text[start:end].split("\n    - ")[1:]:
+        name = entry.split()[0].replace("\\", "")
+        if name not in names:
+            continue
+        found.add(name)
+        for line in entry.split("\n"):
+            points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", line)
+            if not re.search(r"\b(ROUTED|NEW)\b", line) or not points:
+                continue
+            x1, y1 = int(points[0][0]), int(points[0][1])
+            x2 = x1 if len(points) < 2 or points[1][0] == "*" else int(points[1][0])
+            y2 = y1 if len(points) < 2 or points[1][1] == "*" else int(points[1][1])
+            if "RECT" in line:
+                x2, y2 = x1, y1
+            for column in range(int(min(x1, x2) / 1000.0 / pitch_x), int(max(x1, x2) / 1000.0 / pitch_x) + 1):
+                for row in range(int(min(y1, y2) / 1000.0 / pitch_y), int(max(y1, y2) / 1000.0 / pitch_y) + 1):
+                    cells.add((column, row))
+    if found != names:
+        sys.exit(f"drc_windows: no wiring found for {', '.join(sorted(names - found))}")
+    return cells
 
 
 if __name__ == "__main__":

@@ -67,3 +67,10 @@ $(METAL_RESULTS)/spare_cells.tsv: $(COMPACT_RESULTS)/spare_cells.tsv $(METAL_CHA
 	python3 eco/metal/records.py spares --spares $< --change $(METAL_CHANGE) --out $@
 
 metal-layout: $(METAL_RESULTS)/8_final.gds $(METAL_RESULTS)/scan_chains.tsv $(METAL_RESULTS)/spare_cells.tsv
+
+# picture of the changed area: the used spares in red, the wiring routed again by layer
+metal-picture: $(METAL_RESULTS)/8_final.def $(METAL_RESULTS)/metal_route.txt $(METAL_CHANGE) eco/picture.py
+	{ printf 'change\tobject\n'; awk -F'\t' '$$1 == "gate" || $$1 == "flop" {print "added\t" $$2}' $(METAL_CHANGE); \
+	  sed 's/^/rerouted\t/' $(METAL_RESULTS)/metal_route.txt; } > $(METAL_RESULTS)/metal_picture_changes.tsv
+	python3 eco/picture.py --def $(METAL_RESULTS)/8_final.def --changes $(METAL_RESULTS)/metal_picture_changes.tsv \
+	  --lefs $(CELL_LEFS) --out $(METAL_RESULTS)/metal_area.png
