@@ -74,3 +74,29 @@ metal-picture: $(METAL_RESULTS)/8_final.def $(METAL_RESULTS)/metal_route.txt $(M
 	  sed 's/^/rerouted\t/' $(METAL_RESULTS)/metal_route.txt; } > $(METAL_RESULTS)/metal_picture_changes.tsv
 	python3 eco/picture.py --def $(METAL_RESULTS)/8_final.def --changes $(METAL_RESULTS)/metal_picture_changes.tsv \
 	  --lefs $(CELL_LEFS) --out $(METAL_RESULTS)/metal_area.png
+
+# Endpoint slack of release 2.1 against release 2.0, one corner and mode a session. Release 2.0's port budgets
+# count from the register nearest the mean clock arrival; release 2.1 is timed from the same registers, so
+# that a new pick of that register does not pass for a change of the layout.
+METAL_TIMING := $(METAL_RESULTS)/timing
+METAL_TIMING_CASES := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(corner)_$(mode)))
+
+$(METAL_TIMING)/before/%.tsv: $(COMPACT_RESULTS)/8_final.odb $(COMPACT_RESULTS)/8_final.spef eco/metal/endpoint_slacks.tcl
+	@mkdir -p $(@D)
+	$(call pnr_stage_env,metal_slack_before_$*,RESULTS=$(COMPACT_RESULTS) CORNERS=$(word 1,$(subst _, ,$*)) \
+	  MODE=$(word 2,$(subst _, ,$*)) MODE_SDC=constraints/$(DESIGN)_$(word 2,$(subst _, ,$*)).sdc SLACK_TABLE=$@,eco/metal/endpoint_slacks.tcl)
+
+$(METAL_TIMING)/after/%.tsv: $(METAL_RESULTS)/8_final.odb $(METAL_RESULTS)/8_final.spef $(METAL_TIMING)/before/%.tsv \
+  eco/metal/endpoint_slacks.tcl
+	@mkdir -p $(@D)
+	$(call pnr_stage_env,metal_slack_after_$*,RESULTS=$(METAL_RESULTS) CORNERS=$(word 1,$(subst _, ,$*)) \
+	  MODE=$(word 2,$(subst _, ,$*)) MODE_SDC=constraints/$(DESIGN)_$(word 2,$(subst _, ,$*)).sdc \
+	  REFERENCE_PINS=$(METAL_TIMING)/before/$*.tsv.references SLACK_TABLE=$@,eco/metal/endpoint_slacks.tcl)
+
+.PHONY: metal-timing
+metal-timing: LOGS = $(METAL_LOGS)
+metal-timing: $(foreach case,$(METAL_TIMING_CASES),$(METAL_TIMING)/after/$(case).tsv) eco/metal/timing_compare.py
+	python3 eco/metal/timing_compare.py --before $(METAL_TIMING)/before --after $(METAL_TIMING)/after \
+	  --netlist $(METAL_RESULTS)/8_final.v --libs $(LIBS_SLOW) --route $(METAL_RESULTS)/metal_route.txt \
+	  --cut $(METAL_RESULTS)/metal_cut_report.tsv --changes $(METAL_RESULTS)/metal_changes.tsv \
+	  --report $(METAL_TIMING)/compare.tsv

@@ -102,7 +102,7 @@ metal-checks-final: $(METAL_RESULTS)/8_final.gds $(METAL_RESULTS)/spare_marks.ts
 # Sign-off of the change: its configuration, then the project's own checks on it and on the patched RTL
 METAL_SIGNOFF_OUT ?= build/signoff/$(METAL_NAME)
 
-metal-signoff: metal-layout
+metal-signoff: metal-layout metal-views
 	@failed=0; \
 	signoff run signoff/$(METAL_NAME).toml -D results=$(METAL_RESULTS) -j $(THREADS) --out $(METAL_SIGNOFF_OUT) \
 	  $(SIGNOFF_FLAGS) || { echo "== metal-signoff: the sign-off run failed"; failed=1; }; \
