@@ -100,3 +100,16 @@ metal-timing: $(foreach case,$(METAL_TIMING_CASES),$(METAL_TIMING)/after/$(case)
 	  --netlist $(METAL_RESULTS)/8_final.v --libs $(LIBS_SLOW) --route $(METAL_RESULTS)/metal_route.txt \
 	  --cut $(METAL_RESULTS)/metal_cut_report.tsv --changes $(METAL_RESULTS)/metal_changes.tsv \
 	  --report $(METAL_TIMING)/compare.tsv
+
+# Records for runs/: the mapping of the change onto spares, the spare table with the used spares marked, and
+# the picture of the changed area
+.PHONY: metal-records
+metal-records: $(METAL_RESULTS)/spare_cells.tsv $(COMPACT_RESULTS)/spare_cells.tsv $(METAL_CHANGE) eco/metal/records.py \
+  metal-picture
+	python3 eco/metal/records.py mapping --spares $(COMPACT_RESULTS)/spare_cells.tsv --change $(METAL_CHANGE) \
+	  --out $(METAL_RESULTS)/spare_map.tsv
+	{ echo '# Written by make metal-records from eco/metal/change.tsv and the spare table of release 2.0 (run c11)'; \
+	  cat $(METAL_RESULTS)/spare_map.tsv; } > runs/metal_spare_map.tsv
+	{ echo '# Written by make metal-records from the metal-only layout ($(METAL_VIEWS_LAYOUT)): release 2.0 spares, used ones marked'; \
+	  cat $(METAL_RESULTS)/spare_cells.tsv; } > runs/metal_spare_cells.tsv
+	convert $(METAL_RESULTS)/metal_area.png -resize 1200x -colors 256 runs/metal_area.png

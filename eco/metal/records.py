@@ -102,6 +102,26 @@ def spares(args):
     print(f'records: {len(used)} of {len(rows)} spares used')
 
 
+# one line per cell of the change: the spare that builds it, its cluster and place, and what it connects
+def mapping(args):
+    with open(args.spares) as handle:
+        places = {row['instance']: row for row in csv.DictReader(handle, delimiter='\t')}
+    with open(args.change) as handle, open(args.out, 'w') as out:
+        out.write('function\tcell\tspare\tcluster\tx_um\ty_um\tconnections\n')
+        count = 0
+        for line in handle:
+            if line.startswith('#') or not line.strip():
+                continue
+            kind, name, connections, function = line.rstrip('\n').split('\t')
+            if kind not in ('gate', 'flop'):
+                continue
+            row = places[name]
+            cell = row['master'].split('_')[0]
+            out.write(f'{function}\t{cell}\t{name}\t{row["cluster"]}\t{row["x_um"]}\t{row["y_um"]}\t{connections}\n')
+            count += 1
+    print(f'records: {count} cells of the change mapped to spares')
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest='command', required=True)
@@ -113,8 +133,12 @@ def main():
     spare.add_argument('--spares', required=True, help="release 2.0's spare table")
     spare.add_argument('--change', required=True)
     spare.add_argument('--out', required=True)
+    table = sub.add_parser('mapping')
+    table.add_argument('--spares', required=True, help="release 2.0's spare table")
+    table.add_argument('--change', required=True)
+    table.add_argument('--out', required=True)
     args = parser.parse_args()
-    chains(args) if args.command == 'chains' else spares(args)
+    {'chains': chains, 'spares': spares, 'mapping': mapping}[args.command](args)
 
 
 if __name__ == '__main__':
