@@ -403,9 +403,11 @@ AO22x1, OA21x2 and XOR2x1, and a TIELOx1 that ties every input low), fixed outsi
 and kept from repair. Clusters stand at most 30 um apart along the middle of the south band and 42 um apart up the west
 band, the channels and the column, so that no row is more than about 20 um from one. Between x = 40 and 160 um two lines
 of clusters 12 um apart take the place of the band's middle line. Trial placements put the sequencer, the status
-registers and the ring node there, so a change like release 1.1's (4 flops, 142 logic cells and 8 hold pads within
-60 x 54 um) finds enough spares within 30 um of its window. Spare flops are clocked by ``clk_core`` and join its tree,
-have no reset (a change that uses one resets it through a spare gate on D) and are on no scan chain. The floorplan
+registers and the ring node there, so a change of release 1.1's size (4 flops, 142 logic cells and 8 hold pads within
+60 x 54 um) finds enough spare gates within 30 um of its window. Its flops do not all fit as placed, though: release
+1.1 added a ``clk_ring`` flop (bit 4 of the ring node's sticky set), and every spare flop is clocked by ``clk_core``.
+Such a flop must be moved by metal onto a ``clk_ring`` leaf net, as release 2.1 does. Spare flops join the
+``clk_core`` tree, have no reset (a change that uses one resets it through a spare gate on D) and are on no scan chain. The floorplan
 lists the clusters with their cells and positions (``runs/compact_spare_cells.tsv``).
 
 Hold is repaired at its cause. Once the tree is built, each scan chain is stitched again one clock leaf group after
@@ -414,6 +416,47 @@ late leaf. Paths from the input ports, which have almost no wire now that their 
 delay cell each. Repair then aims at 5 ps before routing, and the ECO stage pads what extraction leaves under 10 ps, with
 ``scan_en`` free and held. The target is low because global routing's estimate agrees with extraction on this flow
 (``runs/compact.rst``).
+
+
+Metal-only change (release 2.1)
+-------------------------------
+
+Release 2.1 adds ``HALT_ON_EXHAUST`` (``CTRL`` bit 2, see the interface description) to release 2.0 without touching its
+base layers. Four flops and 25 gates are taken from the spares of six clusters beside the ring node (y = 6.8 um) and the
+core-side registers (y = 24.9 um). The change is written as a table of spare connections (``eco/metal/change.tsv``)
+rather than copied from a new synthesis, because each new next-state function is the released one with one term added
+or removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Next state in release 2.1
+   * - ``ctrl_halt_on_exhaust`` (``clk_ring``)
+     - ``in_data[2]`` on a ``CTRL`` write, else kept; 0 in reset
+   * - ``held_halt_on_exhaust`` (``clk_ring``)
+     - ``ctrl_halt_on_exhaust`` when the held set is sent, else kept; 0 in reset
+   * - ``cfg_halt_on_exhaust`` (``clk_core``)
+     - ``held_halt_on_exhaust`` when the core takes the held set, else kept; 0 in reset
+   * - ``halted`` (``clk_core``)
+     - set when the last frame ends with the taken bit set (the released ``exhausted_event`` input E), kept while the
+       synchronized ``RUN`` is high; 0 in reset
+   * - sequencer ``state[0]`` and ``restart``
+     - the released next state, forced to 0 by E with the taken bit, or by idle with ``halted``
+   * - ``ring_out_data[0]`` and ``[2]``
+     - the released next state, with bit 0 set on a read of ``ID`` and bit 2 set to ``ctrl_halt_on_exhaust`` on a read of
+       ``CTRL``
+
+Every other register keeps its next-state function, so the two ``state`` bits only lose a transition and the outputs
+decoded from the next state (search, track and forward enables) stay as they are. The taps are existing nets found by
+simulation of the released netlist (the read and write decodes, the send and take enables, the resets and the
+sequencer's state), chosen among equal nets for wiring on M1 to M4 alone. The two ``clk_ring`` flops are spare flops
+moved by metal from their ``clk_core`` leaf to the ``clk_ring`` leaf beside them; the old branch is cut below M4 and
+its M4 stub stays. Each pair of new flops joins a chain of its own clock between two neighbours, so each chain keeps its
+polarity. The changed nets are routed on M2 to M4 in a session where every other net is held as special wiring, one
+free track from the held wires, and the new wiring is spliced back into release 2.0's DEF. Only M1 to M4 and V1 to V3
+change. The run record of release 2.1 (``runs/metal_release_2_1.rst``) gives the mapping, timing and masks.
 
 Scan
 ----
