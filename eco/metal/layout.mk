@@ -93,9 +93,18 @@ $(METAL_TIMING)/after/%.tsv: $(METAL_RESULTS)/8_final.odb $(METAL_RESULTS)/8_fin
 	  MODE=$(word 2,$(subst _, ,$*)) MODE_SDC=constraints/$(DESIGN)_$(word 2,$(subst _, ,$*)).sdc \
 	  REFERENCE_PINS=$(METAL_TIMING)/before/$*.tsv.references SLACK_TABLE=$@,eco/metal/endpoint_slacks.tcl)
 
+# clock arrival at the sinks of the leaf nets that the change moved flops onto and off, against their clock's mean
+METAL_LEAVES := clknet_leaf_14_clk_ring clknet_leaf_79_clk_core clknet_leaf_76_clk_core
+
+$(METAL_TIMING)/leaves_%.tsv: $(METAL_RESULTS)/8_final.odb $(METAL_RESULTS)/8_final.spef eco/metal/leaf_arrivals.tcl
+	@mkdir -p $(@D)
+	$(call pnr_stage_env,metal_leaves_$*,RESULTS=$(METAL_RESULTS) CORNERS=$* LEAF_NETS='$(METAL_LEAVES)' \
+	  ARRIVAL_TABLE=$@,eco/metal/leaf_arrivals.tcl)
+
 .PHONY: metal-timing
 metal-timing: LOGS = $(METAL_LOGS)
-metal-timing: $(foreach case,$(METAL_TIMING_CASES),$(METAL_TIMING)/after/$(case).tsv) eco/metal/timing_compare.py
+metal-timing: $(foreach case,$(METAL_TIMING_CASES),$(METAL_TIMING)/after/$(case).tsv) eco/metal/timing_compare.py \
+  $(foreach corner,slow typical fast,$(METAL_TIMING)/leaves_$(corner).tsv)
 	python3 eco/metal/timing_compare.py --before $(METAL_TIMING)/before --after $(METAL_TIMING)/after \
 	  --netlist $(METAL_RESULTS)/8_final.v --libs $(LIBS_SLOW) --route $(METAL_RESULTS)/metal_route.txt \
 	  --cut $(METAL_RESULTS)/metal_cut_report.tsv --changes $(METAL_RESULTS)/metal_changes.tsv \
