@@ -122,3 +122,10 @@ metal-records: $(METAL_RESULTS)/spare_cells.tsv $(COMPACT_RESULTS)/spare_cells.t
 	{ echo '# Written by make metal-records from the metal-only layout ($(METAL_VIEWS_LAYOUT)): release 2.0 spares, used ones marked'; \
 	  cat $(METAL_RESULTS)/spare_cells.tsv; } > runs/metal_spare_cells.tsv
 	convert $(METAL_RESULTS)/metal_area.png -resize 1200x -colors 256 runs/metal_area.png
+
+# the GDS layers whose shapes differ from release 2.0's
+$(METAL_RESULTS)/masks.tsv: $(METAL_RESULTS)/8_final.gds $(COMPACT_RESULTS)/8_final.gds scripts/gds_layer_diff.py
+	python3 scripts/gds_layer_diff.py --before $(COMPACT_RESULTS)/8_final.gds --after $< --report $@
+
+.PHONY: metal-masks
+metal-masks: $(METAL_RESULTS)/masks.tsv
