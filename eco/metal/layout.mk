@@ -101,6 +101,7 @@ $(METAL_TIMING)/leaves_%.tsv: $(METAL_RESULTS)/8_final.odb $(METAL_RESULTS)/8_fi
 	$(call pnr_stage_env,metal_leaves_$*,RESULTS=$(METAL_RESULTS) CORNERS=$* LEAF_NETS='$(METAL_LEAVES)' \
 	  ARRIVAL_TABLE=$@,eco/metal/leaf_arrivals.tcl)
 
+.PRECIOUS: $(METAL_TIMING)/before/%.tsv $(METAL_TIMING)/after/%.tsv
 .PHONY: metal-timing
 metal-timing: LOGS = $(METAL_LOGS)
 metal-timing: $(foreach case,$(METAL_TIMING_CASES),$(METAL_TIMING)/after/$(case).tsv) eco/metal/timing_compare.py \
