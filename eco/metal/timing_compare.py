@@ -137,6 +137,10 @@ def main():
             for shift, endpoint in sorted(over, reverse=True)[:10]:
                 print(f'timing_compare:   {endpoint} moved {shift:.2f} ps')
             failed += len(over)
+            with open(os.path.join(os.path.dirname(args.report), f'over_{corner}_{mode}.tsv'), 'w') as table:
+                table.write('endpoint\tshift_ps\n')
+                for shift, endpoint in sorted(over, reverse=True):
+                    table.write(f'{endpoint}\t{shift:.2f}\n')
             with open(os.path.join(os.path.dirname(args.report), f'direct_{corner}_{mode}.tsv'), 'w') as table:
                 table.write('endpoint\tsetup_ps\thold_ps\tsetup_before_ps\thold_before_ps\n')
                 for setup, hold, endpoint in sorted(direct_slacks, key=lambda item: item[2]):
