@@ -117,7 +117,12 @@ metal-signoff: metal-layout metal-views
 
 # Equivalence with the patched RTL, of the changed netlist (METAL_EQUIV_NETLIST names another) or of the
 # synthesis, each in a folder of its own. The synthesis's inner stages guide both.
-METAL_EQUIV_NETLIST ?= $(METAL_RESULTS)/8_final.v
+# The used spare flops keep their spare names in the layout; the checked copy names each after the register it
+# holds, since the equivalence tool pairs registers by name and finds no partner for them otherwise.
+METAL_EQUIV_NETLIST ?= $(METAL_RESULTS)/8_final_named.v
+
+$(METAL_RESULTS)/8_final_named.v: $(METAL_RESULTS)/8_final.v $(METAL_RESULTS)/1_synth.v $(METAL_CHANGE) eco/metal/records.py
+	python3 eco/metal/records.py rename --netlist $< --synth $(METAL_RESULTS)/1_synth.v --change $(METAL_CHANGE) --out $@
 METAL_EQUIV_WORK ?= $(METAL_RESULTS)/equiv
 METAL_EQUIV_SYNTH_WORK ?= $(METAL_RESULTS)/equiv_synth
 

@@ -122,6 +122,34 @@ def mapping(args):
     print(f'records: {count} cells of the change mapped to spares')
 
 
+# A copy of the netlist with each used spare flop named after the register it holds, as synthesis names it, so
+# that a check that pairs registers by name finds them
+def rename(args):
+    with open(args.synth) as handle:
+        synthesized = re.findall(r'^\s*\w+\s+\\?(\S+)\s*\(', handle.read(), re.M)
+    names = {}
+    with open(args.change) as handle:
+        for line in handle:
+            if not line.startswith('flop\t'):
+                continue
+            _, spare, connections, _ = line.rstrip('\n').split('\t')
+            output = dict(item.split('=', 1) for item in connections.split())['QN']
+            register = output[:-2] if output.endswith('_n') else output
+            found = [name for name in synthesized if name.startswith(register + '$')]
+            if len(found) != 1:
+                sys.exit(f'records: {len(found)} registers of synthesis named {register}')
+            names[spare] = found[0]
+    with open(args.netlist) as handle:
+        text = handle.read()
+    for spare, register in names.items():
+        text, count = re.subn(rf'(\s){re.escape(spare)}(\s+\()', rf'\1\\{register} \2', text)
+        if count != 1:
+            sys.exit(f'records: {spare} found {count} times in {args.netlist}')
+        print(f'records: {spare} named {register}')
+    with open(args.out, 'w') as handle:
+        handle.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest='command', required=True)
@@ -137,8 +165,13 @@ def main():
     table.add_argument('--spares', required=True, help="release 2.0's spare table")
     table.add_argument('--change', required=True)
     table.add_argument('--out', required=True)
+    named = sub.add_parser('rename')
+    named.add_argument('--netlist', required=True)
+    named.add_argument('--synth', required=True)
+    named.add_argument('--change', required=True)
+    named.add_argument('--out', required=True)
     args = parser.parse_args()
-    {'chains': chains, 'spares': spares, 'mapping': mapping}[args.command](args)
+    {'chains': chains, 'spares': spares, 'mapping': mapping, 'rename': rename}[args.command](args)
 
 
 if __name__ == '__main__':
