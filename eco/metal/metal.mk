@@ -121,7 +121,7 @@ metal-signoff: metal-layout metal-views
 # holds, since the equivalence tool pairs registers by name and finds no partner for them otherwise.
 METAL_EQUIV_NETLIST ?= $(METAL_RESULTS)/8_final_named.v
 
-$(METAL_RESULTS)/8_final_named.v: $(METAL_RESULTS)/8_final.v $(METAL_RESULTS)/1_synth.v $(METAL_CHANGE) eco/metal/records.py
+$(METAL_RESULTS)/8_final_named.v: $(METAL_RESULTS)/8_final.v $(METAL_RESULTS)/1_synth.v eco/metal/change.tsv eco/metal/records.py
 	python3 eco/metal/records.py rename --netlist $< --synth $(METAL_RESULTS)/1_synth.v --change $(METAL_CHANGE) --out $@
 METAL_EQUIV_WORK ?= $(METAL_RESULTS)/equiv
 METAL_EQUIV_SYNTH_WORK ?= $(METAL_RESULTS)/equiv_synth
