@@ -65,3 +65,5 @@ so-c3,build/signoff/ofdm_acq_compact_rec,"24 checks of run c11 with --record (al
 so-15,build/rel21 (clean checkout),"release 2.0 run by make compact-signoff SIGNOFF_FLAGS=--release THREADS=14 on commit 8e2e4d0: run c11 rebuilt",signoff,23.2,,9.8,0,0,8915.9,54478,3.6,"SIGNOFF PASS ofdm_acq_compact, 30 passed, 4 not applicable; record 16 of 16; own checks pass (73, 5, 1, 29, 22, 18); IR 1.23% and 1.25%; DRC 120 of 600 windows; 27 minutes"
 so-dc11,"build/drc_c_s1, s4, s5","drc alone with --seed 1, 4 and 5 on run c11 (2 threads each, low priority)",signoff,,,,,0,,,,"PASS 3 of 3 each; with so-15's draw 229 distinct windows of 600; east edge 13 of 20, west edge 5 of 20, keep-out 0 of 9"
 ci-4,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit 8e2e4d0 with an empty HOME, beside three DRC seed runs at low priority",ci,,,,,,,,,"6 passed, 0 failed; 10 minutes"
+m1,build/ofdm_acq_metal,"release 2.1: 29 spares of release 2.0 connected by metal, 60 nets routed on M2 to M4 one free track from the held wires, clk_core twig of two moved flops cut below M4",finish,12.4,0.0,10.0,0,0,8915.9,54478,3.6,"router 0 violations; masks M1-M4 and V1-V3 changed; 34 endpoints outside the change move 1.0 to 1.38 ps at SS; layout of release 2.1"
+so-m1,build/so_metal_l2,"21 layout and timing checks of signoff/ofdm_acq_metal.toml on run m1 (all but lock and the bench's checks)",signoff,23.2,,9.9,0,0,8915.9,,3.6,"21 passed, goals failed only for want of the bench's figure; frozen 14 of 14 (0 cells added, removed, moved or resized; 61 nets routed again); IR VDD 1.23%, VSS 1.25%; 82.54 mW"
