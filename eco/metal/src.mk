@@ -5,7 +5,7 @@ METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
 METAL_SRC := build/metal_src
 
 # Cases that the patched generator writes into the copy: release 1.1's, and the runs of the halt
-METAL_CASES := $(ECO_CASES)
+METAL_CASES := $(ECO_CASES),halt
 
 .PHONY: metal-src
 
