@@ -119,7 +119,9 @@ sources.VSS = [
   ["M7", 17.0, 180.0], ["M7", 57.0, 180.0], ["M7", 97.0, 180.0], ["M7", 137.0, 180.0], ["M7", 177.0, 180.0], ["M7", 217.0, 180.0], ["M7", 257.0, 180.0], ["M7", 297.0, 180.0],
 ]
 
-# Runs that the main bench's twelve runs and 40 s leave no room for, as in release 1.1's configuration
+# Runs that the main bench's twelve runs and 40 s leave no room for, as in release 1.1's configuration. Nine are
+# release 2.1's: three halts with HALT_ON_EXHAUST set, ended by RUN or by a core reset, and RUN low, rst_smp_n or
+# rst_core_n in the cycle of the last offsets' frame end, with the bit set and with it cleared.
 [[extra_bench]]
 top = "ofdm_acq_tb"
 files = ["build/metal_src/tb/ofdm_acq_tb.sv", "build/metal_src/tb/ofdm_acq_probes.sv"]
@@ -127,7 +129,54 @@ plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit", "+test=bad_preamble_
             "+test=cfg_during_run_full", "+test=stalls_full", "+test=rst_smp_search", "+test=rst_ring_search",
             "+test=rst_core_search", "+test=rst_smp_track", "+test=rst_ring_track", "+test=rst_core_track",
             "+test=lock_sweep", "+test=exhausted", "+test=exhausted_same_cycle", "+test=plc_search_run_cleared",
-            "+test=plc_search_rst_core"]
+            "+test=plc_search_rst_core", "+test=halt", "+test=halt_rst_core", "+test=halt_rst_core_idle",
+            "+test=last_frame_run_low", "+test=last_frame_run_low_halt", "+test=last_frame_rst_smp",
+            "+test=last_frame_rst_smp_halt", "+test=last_frame_rst_core", "+test=last_frame_rst_core_halt"]
+
+# Faults of release 2.1, planted in the patched RTL of build/metal_src and caught by the main bench. The copies
+# lack the case files over 1 MB unless a fault needs them.
+
+# CTRL reads bit 2 as 0, which the ring access run reads back
+[[fault]]
+patch = "eco/metal/faults/halt_bit_not_read.patch"
+fails = "bench"
+needs = ["build/metal_src/tests/cases/*/*.hex"]
+
+# A CTRL write takes FFT_MODE from bit 2, the wrong tap of a metal change, so the 8K runs run in 4K
+[[fault]]
+patch = "eco/metal/faults/halt_bit_into_fft_mode.patch"
+fails = "bench"
+needs = ["build/metal_src/tests/cases/*/*.hex"]
+
+# Clearing RUN sets the halt instead of ending it, so no run starts
+[[fault]]
+patch = "eco/metal/faults/halt_set_by_run_low.patch"
+fails = "bench"
+needs = ["build/metal_src/tests/cases/*/*.hex"]
+
+# A core reset leaves the sequencer halted, so the core reset run with RUN set never starts again
+[[fault]]
+patch = "eco/metal/faults/halt_after_core_reset.patch"
+fails = "bench"
+needs = ["build/metal_src/tests/cases/*/*.hex"]
+
+# A sample reset in PLC search sets SEARCH_EXHAUSTED, which the sample reset run reads
+[[fault]]
+patch = "eco/metal/faults/exhausted_on_sample_reset.patch"
+fails = "bench"
+needs = ["build/metal_src/tests/cases/*/*.hex"]
+
+# A loss of lock sets SEARCH_EXHAUSTED, which the false hit run reads after its loss
+[[fault]]
+patch = "eco/metal/faults/exhausted_on_loss.patch"
+fails = "bench"
+needs = ["build/metal_src/tests/cases/*/*.hex"]
+
+# Clearing RUN in PLC search sets SEARCH_EXHAUSTED, which the configuration change runs read
+[[fault]]
+patch = "eco/metal/faults/exhausted_on_run_cleared.patch"
+fails = "bench"
+needs = ["build/metal_src/tests/cases/*/*.hex"]
 
 # The chip's abstract and timing models of the metal-only layout, committed under views/ beside the releases'
 [[rebuilt]]
