@@ -19,8 +19,8 @@ gds = "$results/8_final.gds"
 start = "$release/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
-except = []
-reason = "release 2.1 is release 2.0 changed in metal alone"
+except = ["spare_39_flop_0", "spare_39_flop_1"]
+reason = "release 2.1 is release 2.0 changed in metal alone; the two spare flops that hold CTRL bit 2 and its held copy leave the clk_core tree for the nearest clk_ring leaf net by metal, since every spare flop was placed on clk_core"
 
 [[goal]]
 figure = "cells_added"
@@ -38,9 +38,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The change connects 61 nets: 29 new nets, 26 released nets that gain a pin, five spare tie nets and one
+# clock leaf net that lose pins (metal_changes.tsv of the layout).
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 122
 
 # Each rail keeps its static drop at or under release 1.0's worse rail (VSS, 1.70%), as release 2.0 does
 [[goal]]
