@@ -363,3 +363,58 @@ figures of the covering runs go in ``runs/compact.rst``.
      - serious
      - Once the ports are buffered, every net that joins a port to its buffer alone is kept from repair.
      - The sign-off's ``electrical`` check (port buffers) on run c11 (so-c3) and in the release run.
+
+Metal-only change (release 2.1)
+-------------------------------
+
+These rows come from reading the requirements and the plan of the change against release 2.0's records. The
+covering runs are in ``runs/metal_release_2_1.rst`` and in the bench of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan showed a halt as idle with ``RUN`` set and ``CFG_VALID``. After every start the core leaves idle about
+       half a ring cycle after ``CFG_PENDING`` drops, but ``STATUS`` changes state only with the next snapshot, 3 to
+       5.5 ring cycles later, so software that polls every 2 ring cycles reads a halt that is not there and restarts
+       again.
+     - serious
+     - The halt is idle with ``RUN``, ``CFG_VALID`` and ``SEARCH_EXHAUSTED`` together, and software clears
+       ``SEARCH_EXHAUSTED`` before it sets ``RUN`` again and before a core reset with ``RUN`` set (interface
+       description). No logic is added.
+     - Bench runs ``halt``, ``halt_rst_core`` and ``halt_rst_core_idle`` (extra bench): ``STATUS`` is read back to back
+       after ``RUN`` is set again and after a core reset with ``RUN`` set, until the sequencer leaves idle, and the run
+       fails on the halt pattern.
+   * - M2
+     - The flow routes clocks on M4 to M7. Moving a spare flop onto a ``clk_ring`` leaf by that route would use V4 and
+       M5, which the change must keep, and release 1.1's ECO routing also moved 348 neighbouring nets and clock trunks.
+     - serious
+     - The changed nets, the clock branch included, are routed on M2 to M4 in a session where every other net is held
+       as special wiring, and spliced back. The old ``clk_core`` twig is cut below M4 and its stub left. The taps
+       are chosen among equal nets for wiring on M1 to M4 alone.
+     - ``[frozen]`` layers M5 to M7 and V4 to V6 and the goal on ``nets_rerouted`` in the release 2.1 configuration;
+       the GDS layers that differ from release 2.0's (M1 to M4 and V1 to V3), listed in the run record.
+   * - M3
+     - Released paths cannot all stay within 1 ps: the sequencer's ``state[0]`` and ``restart`` gain gates in their
+       ``D`` cone, ``ring_out_data[0]`` and ``[2]`` gain an OR term, and the taps and the moved clock sinks add load.
+     - moderate
+     - The 1 ps limit applies to endpoints outside the changed cones, the tapped nets' fan-out and the moved leaves.
+       The changed endpoints are listed and held to setup no worse than release 2.0's worst path and hold of 10 ps or
+       more.
+     - ``make metal-timing``: every endpoint at SS, TT and FF in both modes against release 2.0, in the run record.
+       At SS 34 endpoints outside the change move up to 1.38 ps, a listed miss.
+   * - M4
+     - A core reset while halted ends the halt, and with ``RUN`` still set the core takes the configuration again and
+       starts a search in the middle of a retune. While the core is in reset the ring refuses every access, so
+       software cannot clear ``RUN`` then.
+     - moderate
+     - The interface description states that software which must stay halted clears ``RUN`` before it asserts
+       ``rst_core_n``.
+     - Bench runs ``halt_rst_core`` (``RUN`` kept: the core starts again) and ``halt_rst_core_idle`` (``RUN`` cleared
+       first: the core stays idle with the configuration taken again).

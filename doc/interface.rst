@@ -288,7 +288,8 @@ release 2.0.
 and ``SEARCH_EXHAUSTED`` all together. Idle with ``RUN`` and ``CFG_VALID`` alone is no halt: it also shows after every
 start, because the sequencer state in ``STATUS`` changes only with the next status snapshot, a few ring cycles after
 the core left idle. Software therefore clears ``SEARCH_EXHAUSTED`` through ``STICKY_CLEAR`` before it sets ``RUN``
-again, so that a halt is never read where there is none.
+again, and before it asserts ``rst_core_n`` with ``RUN`` set, since the core then starts again from idle too. A halt
+is then never read where there is none.
 
 After the first detection the block is locked. h0 stays where it is. Symbols f ``PLC_FRAME`` + t after the row 1 symbol, with
 t = 0 to 7, carry rows 1 to 8, and each frame's preamble is scored at those symbols. A frame whose best sum reaches
