@@ -41,3 +41,17 @@ ofdm_acq_eco,setup_slack_ns,0.051252
 ofdm_acq_eco,synth_cells,48927
 ofdm_acq_eco,timed_endpoints,46864
 ofdm_acq_eco,wire_length_um,326517
+ofdm_acq_metal,bench_symbol_cycles,8242
+ofdm_acq_metal,cell_area_um2,8915.9
+ofdm_acq_metal,core_area_um2,57905.2
+ofdm_acq_metal,die_area_um2,59946
+ofdm_acq_metal,excepted_endpoints,6716
+ofdm_acq_metal,exceptions,24
+ofdm_acq_metal,hold_slack_ns,0.009877
+ofdm_acq_metal,max_delays_ns,10.909
+ofdm_acq_metal,period_ns,0.909
+ofdm_acq_metal,power_mw,82.5435
+ofdm_acq_metal,setup_slack_ns,0.023192
+ofdm_acq_metal,synth_cells,49132
+ofdm_acq_metal,timed_endpoints,46880
+ofdm_acq_metal,wire_length_um,338580
