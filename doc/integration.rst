@@ -627,3 +627,39 @@ cells (instances named ``spare_*``) with their masters and positions. A spare fl
 clocked by ``clk_core`` and hung on its tree. Its other inputs are tied low, it has no reset and it
 is on no scan chain, so a change that uses one resets it through a spare gate on D. Every other
 spare input is tied low through its cluster's TIELOx1, and every spare output is open.
+Metal-only change (release 2.1)
+-------------------------------
+
+Release 2.1 is release 2.0 with one change in the metal layers: ``CTRL`` bit 2 ``HALT_ON_EXHAUST``
+and ``ID`` 0xAC03 (the interface description). Its base layers, outline, pins, power grid, clock
+tree and feed points are release 2.0's, so everything said above for release 2.0 holds for it,
+and a chip that was laid out around release 2.0 takes release 2.1 without a change of its own.
+Only the masks of M1 to M4 and V1 to V3 differ. ``make metal-layout`` builds it from release 2.0's
+final database into ``build/ofdm_acq_metal/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Abstract
+     - ``views/ofdm_acq_metal.lef``
+   * - Timing models
+     - ``views/ofdm_acq_metal_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Layout, netlist, parasitics, constraints
+     - ``8_final.gds``, ``8_final.v``, ``8_final*.spef``, ``8_final.sdc`` in ``build/ofdm_acq_metal``
+   * - Scan chains
+     - ``build/ofdm_acq_metal/scan_chains.tsv``
+   * - Spare cells
+     - ``runs/metal_spare_cells.tsv``, with the spares that release 2.1 uses marked
+
+Chains 4 and 15 are two flops longer than in release 2.0 (759 and 528 flops), and their polarities
+are unchanged. The port timing in the release 2.1 models differs from release 2.0's by up to 13 ps,
+although the paths behind the ports moved by less than 1 ps: the models count port delays from the
+register nearest the mean clock arrival, and the change moved that choice to another register.
+Take the models of the release that you place. The spare table marks the 29 spares that release
+2.1 uses; the others are still free for a later change, with the same rules as above.
+
+Software that uses the halt clears ``RUN`` before it resets the core if the block must stay
+halted, and clears ``SEARCH_EXHAUSTED`` before it sets ``RUN`` again or resets the core with ``RUN``
+set.
