@@ -654,10 +654,9 @@ final database into ``build/ofdm_acq_metal/``.
      - ``runs/metal_spare_cells.tsv``, with the spares that release 2.1 uses marked
 
 Chains 4 and 15 are two flops longer than in release 2.0 (759 and 528 flops), and their polarities
-are unchanged. The port timing in the release 2.1 models differs from release 2.0's by up to 13 ps,
-although the paths behind the ports moved by less than 1 ps: the models count port delays from the
-register nearest the mean clock arrival, and the change moved that choice to another register.
-Take the models of the release that you place. The spare table marks the 29 spares that release
+are unchanged. The release 2.1 timing models differ from release 2.0's by at most 2.95 ps (clock to
+``ring_out_data[4]`` at SS, whose register sits on the ``clk_ring`` leaf that the change loads), and
+10 of 783 arcs at SS differ by more than 1 ps. Take the models of the release that you place. The spare table marks the 29 spares that release
 2.1 uses; the others are still free for a later change, with the same rules as above.
 
 Software that uses the halt clears ``RUN`` before it resets the core if the block must stay
