@@ -67,3 +67,7 @@ so-dc11,"build/drc_c_s1, s4, s5","drc alone with --seed 1, 4 and 5 on run c11 (2
 ci-4,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit 8e2e4d0 with an empty HOME, beside three DRC seed runs at low priority",ci,,,,,,,,,"6 passed, 0 failed; 10 minutes"
 m1,build/ofdm_acq_metal,"release 2.1: 29 spares of release 2.0 connected by metal, 60 nets routed on M2 to M4 one free track from the held wires, clk_core twig of two moved flops cut below M4",finish,12.4,0.0,10.0,0,0,8915.9,54478,3.6,"router 0 violations; masks M1-M4 and V1-V3 changed; 34 endpoints outside the change move 1.0 to 1.38 ps at SS; layout of release 2.1"
 so-m1,build/so_metal_l2,"21 layout and timing checks of signoff/ofdm_acq_metal.toml on run m1 (all but lock and the bench's checks)",signoff,23.2,,9.9,0,0,8915.9,,3.6,"21 passed, goals failed only for want of the bench's figure; frozen 14 of 14 (0 cells added, removed, moved or resized; 61 nets routed again); IR VDD 1.23%, VSS 1.25%; 82.54 mW"
+so-m2,build/signoff/ofdm_acq_metal_rec,"25 checks of signoff/ofdm_acq_metal.toml on run m1 with --record (all but coverage, mutants, gatesim, rtl, drc and faults)",signoff,23.2,,9.9,0,,8915.9,,3.6,"PASS 25 of 25; goals 9 of 9; 14 figures written to runs/signoff.csv"
+so-m3,build/so_metal_gs,"gatesim and rtl checks of signoff/ofdm_acq_metal.toml on run m1",signoff,,,,,,,,,"gatesim 24 of 24 (the bench on the synthesized and the final netlist), rtl 6 of 6"
+ci-5,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit 7d5b4bb with an empty HOME, beside sign-off runs so-m2 and so-m3 and the start of the release run",ci,,,,,,,,,"7 passed, 0 failed, with the new ci-metal step; 18 minutes"
+so-mb,build/so_metal_bench build/so_metal_mut build/so_metal_faults,"design, bench, coverage, mutants and faults checks of signoff/ofdm_acq_metal.toml on the patched RTL and bench of release 2.1",signoff,,,,,,,,,"design 14 of 14, bench 17 of 17 (20.0 s of 40), coverage 98.47% lines and 97.87% branches with the extra runs, mutants 27 of 30 and 16 of 20, faults 7 of 7; 25 minutes"
