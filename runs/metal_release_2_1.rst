@@ -22,8 +22,9 @@ Method
    Each changed register keeps its released ``D`` net and gains one term (see the specification, section Metal-only
    change). Existing nets for every input of those terms were found by simulating the released netlist over 2,048
    random patterns, biased so that the decoded addresses occur, and comparing each net with the wanted function or
-   its complement. Among equal nets, those routed on M1 to M4 alone were taken, so that routing them again changes no
-   mask above M4. The change table ``eco/metal/change.tsv`` connects 29 spares (4 flops, 25 gates) and moves six pins
+   its complement (``make metal-taps``, ``eco/metal/find_taps.py``). Among equal nets, those routed on M1 to M4 alone
+   were taken, so that routing them again changes no mask above M4. The exhaustion event, the four moved ``D`` nets,
+   the chain links, the scan enables and the clock leaf are the released nets on those pins, chosen by place. The change table ``eco/metal/change.tsv`` connects 29 spares (4 flops, 25 gates) and moves six pins
    of released flops.
 2. ``eco/metal/apply.tcl`` applies the table on the final database. Every net that gains a pin loses its wiring
    (26 released nets and 29 new ones), and so do the five tie nets of the clusters used, whose wiring runs from pin

@@ -130,3 +130,11 @@ $(METAL_RESULTS)/masks.tsv: $(METAL_RESULTS)/8_final.gds $(COMPACT_RESULTS)/8_fi
 
 .PHONY: metal-masks
 metal-masks: $(METAL_RESULTS)/masks.tsv
+
+# the released nets that carry each signal the change taps, with their wiring layers: the candidates that
+# eco/metal/change.tsv chose from
+.PHONY: metal-taps
+metal-taps: $(COMPACT_RESULTS)/8_final.v $(COMPACT_RESULTS)/8_final.def eco/metal/find_taps.py eco/cone_diff.py
+	@mkdir -p $(METAL_RESULTS)
+	python3 eco/metal/find_taps.py --netlist $(COMPACT_RESULTS)/8_final.v --def $(COMPACT_RESULTS)/8_final.def \
+	  --libs $(LIBS_SLOW) --out $(METAL_RESULTS)/taps.tsv
