@@ -89,7 +89,7 @@ $(METAL_RESULTS)/spare_marks.tsv: $(METAL_RESULTS)/8_final.odb scripts/spare_mar
 	$(call pnr_stage_env,metal_spare_marks,RESULTS=$(METAL_RESULTS) MARKS_TABLE=$@,scripts/spare_marks.tcl)
 
 # floorplan, scan and spare targets of the changed layout (spares marked used in its table), GDS layers, SLVT share
-metal-checks-final: $(METAL_RESULTS)/8_final.gds $(METAL_RESULTS)/spare_marks.tsv
+metal-checks-final: $(METAL_RESULTS)/8_final.gds $(METAL_RESULTS)/spare_marks.tsv $(METAL_RESULTS)/1_synth.v
 	@failed=0; \
 	python3 scripts/check_floorplan.py --profile compact --def $(METAL_RESULTS)/8_final.def \
 	  --netlist $(METAL_RESULTS)/1_synth.v --chains $(METAL_RESULTS)/scan_chains.tsv \
@@ -102,7 +102,7 @@ metal-checks-final: $(METAL_RESULTS)/8_final.gds $(METAL_RESULTS)/spare_marks.ts
 # Sign-off of the change: its configuration, then the project's own checks on it and on the patched RTL
 METAL_SIGNOFF_OUT ?= build/signoff/$(METAL_NAME)
 
-metal-signoff: metal-layout metal-views
+metal-signoff: metal-layout metal-views metal-synth
 	@failed=0; \
 	signoff run signoff/$(METAL_NAME).toml -D results=$(METAL_RESULTS) -j $(THREADS) --out $(METAL_SIGNOFF_OUT) \
 	  $(SIGNOFF_FLAGS) || { echo "== metal-signoff: the sign-off run failed"; failed=1; }; \
