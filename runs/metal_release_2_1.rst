@@ -444,9 +444,10 @@ DRC
 The sign-off's DRC check runs the deck on a draw of 120 of the die's 600 windows of about 10 um. The wiring of the
 60 changed nets crosses 14 windows in columns 9 to 13 and rows 0 to 3 (x 90 to 140 um, y 0 to 40 um).
 ``scripts/drc_windows.py --nets`` lists which of them each draw checked (it was seen to fail on a net that the DEF
-does not have, ``runs/drc_windows_bad_input.txt``). Six draws have run: the default seed in so-m1 and seeds 1 to 5
-(runs so-dm1 to so-dm5, ``signoff run signoff/ofdm_acq_metal.toml --only drc --seed N`` at low priority). Every draw
-passed, with no violation outside the 15 stock rules, and together they checked 250 distinct windows.
+does not have, ``runs/drc_windows_bad_input.txt``). Ten draws ran on layout m1: the default seed in so-m1 and seeds
+1 to 9 (runs so-dm1 to so-dm9, ``signoff run signoff/ofdm_acq_metal.toml --only drc --seed N``, two or three threads
+at low priority beside other work, 19 to 79 minutes each). Every draw passed, with no violation outside the 15 stock
+rules, and together they checked 297 distinct windows.
 
 .. list-table::
    :header-rows: 1
@@ -456,34 +457,35 @@ passed, with no violation outside the 15 stock rules, and together they checked 
    * - (9, 0)
      - default, 3, 4
    * - (9, 2)
-     - default, 2, 3, 4, 5
+     - default, 2, 3, 4, 5, 8
    * - (10, 0)
-     - default
+     - default, 7, 8, 9
    * - (10, 1)
-     - 2, 4
+     - 2, 4, 8, 9
    * - (10, 2)
-     - 1, 3, 4, 5
+     - 1, 3, 4, 5, 6, 8
    * - (11, 0)
-     - 1, 2, 3, 5
+     - 1, 2, 3, 5, 9
    * - (11, 1)
-     - default, 1, 2, 3, 5
+     - default, 1, 2, 3, 5, 6, 7, 8, 9
    * - (11, 2)
-     - default, 1, 2, 3, 5
+     - default, 1, 2, 3, 5, 6, 7, 8
    * - (11, 3)
      - none
    * - (12, 0)
-     - 1, 4, 5
+     - 1, 4, 5, 6, 8
    * - (12, 1)
-     - default, 1, 2, 3, 4, 5
+     - default, 1, 2, 3, 4, 5, 6
    * - (12, 2)
-     - 5
+     - 5, 7, 9
    * - (12, 3)
      - 5
    * - (13, 2)
-     - default, 3, 5
+     - default, 3, 5, 6, 9
 
 Window (11, 3), x 110 to 120 um and y 30 to 40 um, where the new wiring reaches above the upper spare line, was in
-none of the six draws. Draws with seeds 6 to 9 were started at low priority beside the release run; their result is in the
+none of the ten draws, so the deck never ran on that part of the new wiring. The draws stopped at ten, as planned.
+Over the whole die the ten draws left the keep-out's 9 windows undrawn, as release 2.0's seven did.
 
 Spares left
 -----------
