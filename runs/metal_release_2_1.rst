@@ -526,6 +526,8 @@ Not done
   undecided, with no partner for the four spare flops. It runs on a copy of the netlist in which each used spare flop
   carries the name of the register it holds, and that copy is equal to the patched RTL. The sign-off's ``equiv``
   check passes on the final netlist itself (6 of 6).
-- Mutants: the seven survivors of the draw are the release's, all in older logic; none falls in the halt logic.
+- Mutants: the release run so-17 caught 27 of 30 and 15 of 20 in control logic (bars 85% and 70%). Seven survivors
+  are release 2.0's, in older logic; survivor 111 is new, the ``ADDR_CTRL`` match inverted in the next state of
+  ``ctrl_halt_on_exhaust``, which the main bench does not catch. It needs a better main-bench test.
 - Eight further faults, caught by the new extra runs alone, are not ``[[fault]]`` entries: the sign-off's bench check
   runs the main bench only, and its coverage check counts a failing run as an error rather than a failure.

@@ -73,3 +73,4 @@ ci-5,clean checkout,"CI by .ci/run (make ci THREADS=12) on commit 7d5b4bb with a
 so-mb,build/so_metal_bench build/so_metal_mut build/so_metal_faults,"design, bench, coverage, mutants and faults checks of signoff/ofdm_acq_metal.toml on the patched RTL and bench of release 2.1",signoff,,,,,,,,,"design 14 of 14, bench 17 of 17 (20.0 s of 40), coverage 98.47% lines and 97.87% branches with the extra runs, mutants 27 of 30 and 16 of 20, faults 7 of 7; 25 minutes"
 so-dm1,"build/drc_m_s1 to s9","drc alone with --seed 1 to 9 on run m1 (two or three threads each, low priority, beside other runs)",signoff,,,,,0,,,,"PASS 3 of 3 each; with so-m1's draw 297 distinct windows of 600; 13 of the 14 windows that the new wiring crosses, all but (11, 3); keep-out 0 of 9; 19 to 79 minutes each"
 so-16,build/rel21 (clean checkout),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on commit 581a6b2, all four configurations",signoff,,,,,,,,,"SIGNOFF PASS ofdm_acq (30 passed), ofdm_acq_eco (31), ofdm_acq_compact (30), every own check passing on the three layouts; ofdm_acq_metal stopped on errors: the target had built neither build/metal_src nor the metal synthesis, which its configuration reads; fixed in 69338e0"
+so-17,build/rel21b (clean checkout),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on commit 69338e0: all four layouts built and signed off in one run",signoff,23.2,,9.9,0,0,8915.9,54478,3.6,"SIGNOFF PASS ofdm_acq (30), ofdm_acq_eco (31), ofdm_acq_compact (30), ofdm_acq_metal (32 passed; record 16 of 16; faults 7 of 7; mutants 27 of 30 and 15 of 20, survivor 111 new); every own check passes on each layout; layouts equal so-16's and run m1's; 125 minutes"

@@ -1,6 +1,55 @@
 Sign-off of the routed block
 ============================
 
+Release 2.1 run on commit 69338e0
+---------------------------------
+
+Release 2.1, the metal-only change of release 2.0, was signed off together with every earlier release in one run on a
+clean checkout of commit 69338e0 (tag ``v2.1``), with an empty build folder, by::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=14
+
+The target built release 1.0 from the frozen RTL, the ECO layout of release 1.1, the compact layout of release 2.0 and
+the metal-only layout of release 2.1 on release 2.0's final database, then ran the four configurations under the
+release bars, each followed by the project's own checks on its layout (run so-17). It took 125 minutes on 14
+cores. Each build gave the committed views (``rebuilt``), and each configuration's main figures matched
+``runs/signoff.csv`` (``record``)::
+
+    SIGNOFF PASS ofdm_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ofdm_acq_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ofdm_acq_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ofdm_acq_metal: 32 passed; not applicable: antenna, levels
+
+Every own check passed on each layout: floorplan and scan 56 of 56 (releases 1.0 and 1.1), 73 of 73 (release 2.0)
+and 78 of 78 (release 2.1, with the used spares checked), GDS layers 5 of 5, SLVT 5.25%, 5.24%, 3.64% and 3.64%,
+views check 29 of 29, scan shift 22 of 22 and four-state 18 of 18 on each (``ID`` reads ac01, ac02, ac02 and ac03).
+
+An earlier run of the same command on commit 581a6b2 (so-16) passed the first three configurations with every own
+check, and stopped on release 2.1's: the target had built neither the patched sources under ``build/metal_src/`` nor
+their synthesis, which that configuration reads, because the layout starts from release 2.0's database instead. Commit
+69338e0 makes the sign-off target build both. Its layouts of releases 1.0 to 2.0 and release 2.1's DEF equal so-17's.
+
+=========================  ==================  ==================  ==================  ==================
+Figure                     Release 1.0         Release 1.1         Release 2.0         Release 2.1
+=========================  ==================  ==================  ==================  ==================
+Die area                   78,153.9 um2        78,153.9 um2        59,946.0 um2        59,946.0 um2
+Setup slack, SS            +51.3 ps            +51.3 ps            +23.2 ps            +23.2 ps
+Hold slack, FF             +9.8 ps             +9.8 ps             +9.8 ps             +9.9 ps
+Static IR, VDD / VSS       1.46% / 1.70%       1.46% / 1.70%       1.23% / 1.25%       1.23% / 1.25%
+Power (TT, workload)       82.18 mW            82.19 mW            82.55 mW            82.54 mW
+Cell area                  9,113.7 um2         9,123.5 um2         8,915.9 um2         8,915.9 um2
+Mutants (main bench)       27 of 30, 16 of 20  27 of 30, 16 of 20  27 of 30, 16 of 20  27 of 30, 15 of 20
+Gate-level runs            24 of 24            24 of 24            24 of 24            24 of 24
+Faults                     none planted        none planted        none planted        7 of 7
+=========================  ==================  ==================  ==================  ==================
+
+Release 2.1's control mutants caught 15 of 20 against the bar of 70%: besides release 2.0's four control survivors,
+survivor 111 inverts the ``ADDR_CTRL`` match in the next state of ``ctrl_halt_on_exhaust``, and the main bench does not
+see it. The nine new runs are in the extra bench, which the release bars leave out.
+
+``runs/signoff_excerpt_2_1.txt`` holds the verdicts and check lines of release 2.1 in run so-17 and the own checks'
+summaries.
+
 Release 2.0 runs on commits 8e2e4d0 and da57fe8
 -------------------------------------------------
 

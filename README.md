@@ -8,6 +8,19 @@ core runs at 1.1 GHz; the block has nine fakeram7_2048x39 SRAMs and about 52,000
 
 ![Routed block, release 2.0](runs/compact_routed.png)
 
+**Release 2.1.** Release 2.1 is release 2.0 with one metal-only change: `CTRL` bit 2 `HALT_ON_EXHAUST`, which stops
+the block in idle after an exhausted PLC search until software clears `RUN`, and `ID` 0xAC03 (`doc/interface.rst`,
+section PLC search). It is built from commit 69338e0 (tag `v2.1`) by `make metal-layout`, which connects 29 of release
+2.0's spare cells (4 SDFHx1, 8 NAND2x1, 6 INVx1, 6 NOR2x1, 3 AO22x1 and 2 OA21x2) on release 2.0's final database and
+routes the 60 changed nets on M2 to M4 around every other net (`runs/metal_release_2_1.rst`). No cell was added,
+removed, moved or resized, fill included, and only the masks of M1 to M4 and V1 to V3 changed; M5 to M7 and V4 to V6
+are release 2.0's. One release run covers every release: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 69338e0,
+with an empty build folder, built all four layouts and gave **SIGNOFF PASS** on `signoff/ofdm_acq.toml` (release 1.0),
+`signoff/ofdm_acq_eco.toml` (release 1.1), `signoff/ofdm_acq_compact.toml` (release 2.0) and
+`signoff/ofdm_acq_metal.toml` (release 2.1), with every own check passing on each layout (run so-17,
+`runs/signoff.rst`). Its one listed miss: at SS, 34 endpoints outside the change move by up to 1.38 ps, over the plan's
+1 ps (see the open weaknesses below). Later commits change only documents and run records.
+
 **Release 2.0.** Release 2.0 is the compact derivative of release 1.1 for the cost-reduced chip: release 1.1's function,
 pins and interfaces (cell `ofdm_acq`, `ID` 0xAC02) laid out again in a die of 299.865 x 199.910 um, 59,946.0 um2 against
 release 1.0's 78,153.9 um2 (23% less). Its port registers stand within 22.3 um of their pins, and 880 spare cells in 55
@@ -19,8 +32,8 @@ run so-15: 30 passed, 4 with nothing to judge), and every own check passed on it
 Releases 1.0 and 1.1 still build from this checkout and sign off: the release run so-14 on commit da57fe8 gave SIGNOFF
 PASS on both, under the release bars and with every own check passing. Its third configuration, an earlier compact
 layout, failed one port-buffer item, which the next two commits fixed in the compact flow alone. Both releases' layouts
-and views rebuilt from commit 8e2e4d0 equal so-14's (`runs/signoff.rst`). No single `make signoff` run has yet covered
-all three configurations on commit 8e2e4d0. Later commits change only documents and run records.
+and views rebuilt from commit 8e2e4d0 equal so-14's (`runs/signoff.rst`). Release 2.1's release run covers all four
+configurations on one commit.
 
 **Release 1.1.** Release 1.1 is release 1.0 with one functional ECO: `STATUS` bit 12 `SEARCH_EXHAUSTED`, a sticky
 bit set when the PLC search has tried every offset without a detection, and `ID` 0xAC02 (`doc/interface.rst`, section
@@ -84,23 +97,47 @@ is `runs/eco_release_1_1.rst`, with a picture of the area that changed (`runs/ec
 | Bench, coverage, mutants (main bench) | 12 of 12; 98.2% / 97.5%; 27 of 30, 16 of 20 | 12 of 12; 98.17% / 97.47%; 27 of 30, 16 of 20; the four new runs pass in the extra bench |
 | ECO against release 1.0 (`frozen` and goals) | | 154 cells added (ceiling 161), 38 removed, 0 resized, 0 moved; 348 nets with new wiring (ceiling 808); ports, pins, pin order, outline, placement and clock tree unchanged but for the listed cells |
 
+### Release 2.1 against release 2.0
+
+Release 2.1 changed release 2.0's final layout in metal alone, so it keeps release 2.0's outline, pins, placement,
+fill, power grid and clock tree (but for the two spare flops moved onto `clk_ring`), and its worst paths are release
+2.0's own. The figures come from runs so-m1 and so-m2 on layout m1 (`runs/signoff.rst`), which the release run built
+again; the record of the change is `runs/metal_release_2_1.rst`, with a picture of the changed area
+(`runs/metal_area.png`).
+
+| Figure | Release 2.0 | Release 2.1 |
+| --- | --- | --- |
+| Setup slack, `func`, SS / TT / FF | +23.2 / +219.9 / +278.9 ps | +23.2 / +219.7 / +278.4 ps |
+| Hold slack, FF / SS / TT | +9.8 / +26.2 / +14.4 ps | +9.9 / +26.2 / +14.4 ps |
+| Changed endpoints (new and moved pins): setup at SS, hold at FF | | +324.2 ps or more, +16.6 ps or more; no hold pad |
+| Endpoints outside the change, largest move SS / TT / FF | | 1.38 / 0.96 / 0.62 ps (34 over 1 ps at SS) |
+| Static IR drop, VDD / VSS | 1.23% / 1.25% | 1.23% / 1.25% (goal at most 1.70%) |
+| Power at TT, workload run | 82.55 mW | 82.54 mW |
+| Cells (synthesized / placed and routed) | 48,927 / 54,478 | 49,132 (patched RTL) / 54,478, of which 29 spares now in use |
+| Frozen against release 2.0 | | 0 cells added, removed, moved or resized; 61 nets routed again (at most 122); M5 to M7 and V4 to V6 unchanged |
+| Masks that differ from release 2.0's GDS | | M1, M2, M3, M4, V1, V2, V3 |
+| Scan | 16 chains, 11,686 scan flops | 16 chains, 11,690; chains 4 and 15 two flops longer; shift simulation 22 of 22 |
+| Bench, coverage, mutants (main bench) | 12 of 12; 98.2% / 97.5%; 27 of 30, 16 of 20 | 12 of 12 and 26 extra runs (nine new); coverage passes; 27 of 30, 15 of 20 in the release run (one survivor in the new logic) |
+| Faults planted (`[[fault]]`) | | 7 of 7 caught: 4 in the halt logic, 3 in release 1.1's bit 12 logic |
+
 ## Views of each release
 
 The chip's top level receives these views of a routed block. `make finish` builds release 1.0's into `build/ofdm_acq/`,
-`make eco` builds release 1.1's into `build/ofdm_acq_eco/` and `make compact` builds release 2.0's into
-`build/ofdm_acq_compact/`; `make signoff` builds all three. All name the cell `ofdm_acq` with the same pins, so a chip
-reads one release's views. Releases 1.0 and 1.1 share an outline, and release 2.0 has its own.
+`make eco` builds release 1.1's into `build/ofdm_acq_eco/`, `make compact` builds release 2.0's into
+`build/ofdm_acq_compact/` and `make metal-layout metal-views` builds release 2.1's into `build/ofdm_acq_metal/`; `make
+signoff` builds all four. All name the cell `ofdm_acq` with the same pins, so a chip reads one release's views.
+Releases 1.0 and 1.1 share an outline, and releases 2.0 and 2.1 share another.
 
-| View | Release 1.0 | Release 1.1 | Release 2.0 |
-| --- | --- | --- | --- |
-| Layout (GDS, M1-M7) | `build/ofdm_acq/8_final.gds` | `build/ofdm_acq_eco/8_final.gds` | `build/ofdm_acq_compact/8_final.gds` |
-| Abstract (LEF), committed | `views/ofdm_acq.lef` | `views/ofdm_acq_eco.lef` | `views/ofdm_acq_compact.lef` |
-| Timing models (Liberty, SS, TT, FF), committed | `views/ofdm_acq_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_eco_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_compact_slow.lib`, `_typical.lib`, `_fast.lib` |
-| Netlist | `8_final.v` in the results folder | the same | the same |
-| Parasitics (SPEF) | `8_final.spef`, `8_final_slow.spef`, `8_final_typical.spef`, `8_final_fast.spef` | the same | the same |
-| Constraints (SDC) | `8_final.sdc` (mode `func`), `constraints/ofdm_acq_shift.sdc` (mode `shift`) | the same | the same |
-| Scan chains | `scan_chains.tsv` in the results folder | the same; chains 1, 2 and 15 are longer | `scan_chains_ordered.tsv`, stitched again by clock leaf |
-| Spare cells | none | none | `runs/compact_spare_cells.tsv` |
+| View | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 |
+| --- | --- | --- | --- | --- |
+| Layout (GDS, M1-M7) | `build/ofdm_acq/8_final.gds` | `build/ofdm_acq_eco/8_final.gds` | `build/ofdm_acq_compact/8_final.gds` | `build/ofdm_acq_metal/8_final.gds` |
+| Abstract (LEF), committed | `views/ofdm_acq.lef` | `views/ofdm_acq_eco.lef` | `views/ofdm_acq_compact.lef` | `views/ofdm_acq_metal.lef` |
+| Timing models (Liberty, SS, TT, FF), committed | `views/ofdm_acq_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_eco_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_compact_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_metal_slow.lib`, `_typical.lib`, `_fast.lib` |
+| Netlist | `8_final.v` in the results folder | the same | the same | the same |
+| Parasitics (SPEF) | `8_final.spef`, `8_final_slow.spef`, `8_final_typical.spef`, `8_final_fast.spef` | the same | the same | the same |
+| Constraints (SDC) | `8_final.sdc` (mode `func`), `constraints/ofdm_acq_shift.sdc` (mode `shift`) | the same | the same | the same |
+| Scan chains | `scan_chains.tsv` in the results folder | the same; chains 1, 2 and 15 are longer | `scan_chains_ordered.tsv`, stitched again by clock leaf | `scan_chains.tsv`; chains 4 and 15 are two flops longer than release 2.0's |
+| Spare cells | none | none | `runs/compact_spare_cells.tsv` | `runs/metal_spare_cells.tsv`, the 29 used ones marked |
 
 The netlists, GDS and SPEF are not committed, since they are large build products that make writes again exactly.
 `doc/integration.rst` tells you how to place, feed, clock, time and test two copies, and what differs between the
@@ -118,17 +155,29 @@ Not checked for any release:
 - The IR drop is static, and power rests on 4 mW per SRAM. No dynamic drop or current density is judged. Release 2.0's
   IR ran on routed layouts only: on its placed layout the sign-off's power check stops without routed nets.
 - The shift mode has no timing model.
-- No metal-only change has been tried on release 2.0's spare cells.
+- Release 2.1's DRC: ten draws (the release draw of run so-m1 and nine `--seed` runs) checked 297 of 600 windows and
+  13 of the 14 windows that the new wiring crosses; window (11, 3), at x 110 to 120 um and y 30 to 40 um, was never
+  drawn (`runs/metal_release_2_1.rst`).
 
 Open weaknesses, none of which fails a check:
 
 - Releases 1.0 and 1.1 keep their port registers far from their pins (`fft_out_*` 140 to 287 um, `plc_*` 170 to 237 um,
   `fe_corr_*` 100 to 128 um) and have no spare cells. Release 2.0 fixes both in its new layout.
-- Release 2.0's spares within reach of the sequencer, the status registers and the ring node are 162 to 180 logic gates
-  against the 142 of a change like release 1.1's, so a change much larger than that would reach further. Only one
+- Release 2.1 misses the plan's 1 ps limit at SS: 34 endpoints outside the change move by 1.0 to 1.38 ps, from
+  coupling to the new wiring. 26 are in the ring node, with 8.9 ns of setup slack or more, and 8 on `clk_core` with
+  406 ps or more. At TT and FF every endpoint outside the change stays within 1 ps (`runs/metal_release_2_1.rst`).
+- After release 2.1, the spares left within reach of the sequencer, the status registers and the ring node are 146 to
+  155 logic gates, 32 to 36 flops and 72 to 80 buffers. One of them, `spare_50_ao_0`, could not take two new nets on
+  its `B1` and `B2` pins beside the held wiring. Every spare flop is still on `clk_core`, so a later change that needs
+  a `clk_ring` or `clk_smp` flop moves one by metal, as release 2.1 did.
+- Release 2.1's new runs are in the extra bench, which the sign-off's bench check does not run; its coverage and mutants
+  checks run them. Seven faults that the main bench catches stand as `[[fault]]` entries; eight more, which only the
+  new runs catch, were seen caught but cannot be entries. Only one
   floorplan of release 2.0 was laid out; it met the area ceiling at once, so no other was compared.
 - Seven mutants of the draw survive within the bars, each traced to no visible effect at the ports (`runs/mutants.rst`),
-  the same in all three configurations. No mutant of the draw falls in release 1.1's new logic; it was tested by the new
+  the same in all four configurations. Release 2.1's release run adds an eighth, in the new logic: survivor 111, the
+  `ADDR_CTRL` match inverted in the next state of `ctrl_halt_on_exhaust`, which the main bench does not catch (the
+  control bar still holds, 15 of 20 against 70%). It needs a better main-bench test, which no run has yet. No mutant of the draw falls in release 1.1's new logic; it was tested by the new
   runs and by hand-made faults only.
 - The bin pipeline check and the lock sweep's monitor run in the extra bench only, because they look inside the design.
   The release bars count the main bench alone, and release 1.1's new runs are all in the extra bench.
@@ -136,13 +185,13 @@ Open weaknesses, none of which fails a check:
   sticky bit and then places bit 12's clear there; `RUN` cleared or a sample reset in the exact cycle of the last
   offsets' frame end is specified in `doc/interface.rst` but not run; bit 12 is checked at `STATUS` reads, not on the ring
   node's register.
-- `build/eco_src/` is one folder that `make eco`, `make compact`, `make ci` and the sign-off targets share, so two of them
-  must not run at once in one checkout.
+- `build/eco_src/` is one folder that `make eco`, `make compact`, `make ci` and the sign-off targets share, and
+  `build/metal_src/` another, so two of them must not run at once in one checkout.
 - A dry run (`make -n signoff`) starts the sign-off, because its recipe calls make.
 
-CI (`.ci/run`, which runs `make ci THREADS=12`) passed its 6 steps, with the new `ci-compact`, in 10 minutes on a clean
-checkout of commit 8e2e4d0 with an empty `HOME`, beside three DRC runs at low priority, against an aim of 20 minutes (run
-ci-4 in `runs/runs.csv`).
+CI (`.ci/run`, which runs `make ci THREADS=12`) passed its 7 steps, with the new `ci-metal`, in 18 minutes on a clean
+checkout of commit 7d5b4bb with an empty `HOME`, beside two sign-off runs and the start of the release run, against an
+aim of 20 minutes (run ci-5 in `runs/runs.csv`). The commits from there to 581a6b2 change only the integration notes and the recorded figures in `runs/signoff.csv`.
 
 ## RTL freeze
 
@@ -152,7 +201,8 @@ RTL, and `flow/floorplan.tcl` holds it fixed. Release 1.1's change is not in `rt
 (with `eco/tb.patch`, `eco/model.patch` and `eco/four_state.patch` for the bench, the model and the four-state run),
 which `make eco-src` applies to a copy under `build/eco_src/`. Release 2.0 synthesizes that same patched copy and needed
 no further RTL change: its die is set by the macro row, not by the cell area, and `flow/compact/floorplan.tcl` fails if
-it exceeds 60,000 um2.
+it exceeds 60,000 um2. Release 2.1's change is the patches in `eco/metal/`, which `make metal-src` applies after release
+1.1's to a copy of its own under `build/metal_src/`.
 
 ## Build and test
 
@@ -164,7 +214,8 @@ It runs the sign-off's lock, design, bench, coverage and mutants checks; applies
 `build/eco_src/` and runs the ECO configuration's lock, design and bench checks on it; then the flow through global placement with the
 equivalence check of that netlist against the RTL, the early sign-off on the placed layout, and the floorplan and scan
 target check; and last the compact derivative's lock, its flow through global placement with its early sign-off and
-floorplan check, and the equivalence of that netlist with the patched RTL. Other targets:
+floorplan check, and the equivalence of that netlist with the patched RTL; and release 2.1's lock, design and bench on
+its patched copy, with the equivalence of its synthesis with the patched RTL (`ci-metal`). Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -172,13 +223,16 @@ floorplan check, and the equivalence of that netlist with the patched RTL. Other
 | `make finish` | Routed block with GDS, netlist, SPEF and SDC, then the views for the chip (`make views`) |
 | `make views-check` | Compares each corner's timing model with the routed block's own timing, and checks the abstract as the chip reads it |
 | `make views-update` | Copies the built abstract and Liberty views into `views/`, to be committed with a change that moves them |
-| `make signoff` | Rebuilds release 1.0 from the checkout to GDS, then the ECO layout of release 1.1 and the compact layout of release 2.0, and runs the three sign-off configurations and the project's own checks on each layout |
+| `make signoff` | Rebuilds release 1.0 from the checkout to GDS, then the ECO layout of release 1.1, the compact layout of release 2.0 and the metal-only layout of release 2.1, and runs the four sign-off configurations and the project's own checks on each layout |
 | `make eco` | Release 1.1: applies the patches in `eco/` to a copy under `build/eco_src/`, synthesizes it, and changes release 1.0's final database into the ECO layout with its GDS, netlist, SPEF, SDC, chain file and views, under `build/ofdm_acq_eco/` (`eco-synth`, `eco-apply` run its first steps alone) |
 | `make eco-signoff` | The ECO configuration `signoff/ofdm_acq_eco.toml` on the ECO layout, then the project's own checks on it (`eco-checks-final`, `eco-views-check`, scan shift and four-state runs on the patched copy); `make signoff` ends with it |
 | `make eco-views-update`, `make eco-picture` | Copies the ECO's views into `views/`; draws the area that the ECO changed (`runs/eco_area.png`) |
 | `make compact` | Release 2.0: release 1.1's netlist through the compact floorplan (`flow/compact/`) and the release's later stages to GDS and views under `build/ofdm_acq_compact/`; `compact-floorplan` to `compact-eco` run single stages |
 | `make compact-signoff` | The compact configuration `signoff/ofdm_acq_compact.toml` on that layout, then the project's own checks on it (`compact-checks-final`, `compact-views-check`, scan shift and four-state runs); `make signoff` ends with it |
 | `make compact-views-update`, `compact-pictures`, `compact-spare-table` | Copies the derivative's views into `views/`; draws its placement, routed layout, congestion and IR maps into `runs/`; writes the spare cluster table `runs/compact_spare_cells.tsv` |
+| `make metal-layout` | Release 2.1: applies `eco/metal/change.tsv` to release 2.0's final database, cuts the moved clock twig, routes the changed nets on M2 to M4 with every other net held, splices the wiring back and writes the final database, GDS, netlist, SPEF, chain file and spare table under `build/ofdm_acq_metal/` (`metal-apply`, `metal-route` run its first steps) |
+| `make metal-signoff` | The configuration `signoff/ofdm_acq_metal.toml` on that layout, then the project's own checks on it; `make signoff` ends with it |
+| `make metal-timing`, `metal-masks`, `metal-records` | Every endpoint's slack against release 2.0 at each corner and mode; the GDS layers that differ from release 2.0's; the mapping, marked spare table and picture in `runs/` |
 | `make compact-hold-gap`, `make hold-classes HOLD_RESULTS=FOLDER STAGE=8_final` | Hold per endpoint on global routing's estimate against extraction, by class; hold buffers of a layout by the class of endpoint that they pad |
 | `make paths RESULTS=FOLDER` | Worst paths of the routed block by kind (registers, SRAMs, each port interface, shift, hold) and each clock's insertion delay at SS, TT and FF, under `PATHS_DIR` |
 | `make -f scripts/checks.mk scan-sim` | Shifts a pattern through every scan chain of the final netlist |
@@ -203,5 +257,7 @@ tools named in `tools/README.rst`, with their versions and the step each one run
 - `tests/README.rst`: the reference model's signal and the case file formats.
 - `runs/eco_release_1_1.rst`: the ECO of release 1.1, its method, changes, frozen figures and timing before and after.
 - `runs/compact.rst`: the compact derivative's runs, hold repair, grid, timing and comparison with release 1.1.
+- `runs/metal_release_2_1.rst`: the metal-only change of release 2.1, its mapping onto spares, masks, frozen figures,
+  timing against release 2.0 and DRC windows.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
