@@ -18,8 +18,8 @@ are release 2.0's. One release run covers every release: `make signoff SIGNOFF_F
 with an empty build folder, built all four layouts and gave **SIGNOFF PASS** on `signoff/ofdm_acq.toml` (release 1.0),
 `signoff/ofdm_acq_eco.toml` (release 1.1), `signoff/ofdm_acq_compact.toml` (release 2.0) and
 `signoff/ofdm_acq_metal.toml` (release 2.1), with every own check passing on each layout (run so-17,
-`runs/signoff.rst`). Its one listed miss: at SS, 34 endpoints outside the change move by up to 1.38 ps, over the plan's
-1 ps (see the open weaknesses below). Later commits change only documents and run records.
+`runs/signoff.rst`). Two items stay open (see the open weaknesses below): at SS, 34 endpoints outside the change move
+by up to 1.38 ps, over the plan's 1 ps, and one mutant in the new logic survives the main bench. Later commits change only documents and run records.
 
 **Release 2.0.** Release 2.0 is the compact derivative of release 1.1 for the cost-reduced chip: release 1.1's function,
 pins and interfaces (cell `ofdm_acq`, `ID` 0xAC02) laid out again in a die of 299.865 x 199.910 um, 59,946.0 um2 against
