@@ -328,3 +328,5 @@ include flow/compact/compact.mk
 include eco/metal/src.mk
 include eco/metal/metal.mk
 include eco/metal/layout.mk
+include grade/src.mk
+-include flow/1g25/1g25.mk

@@ -17,7 +17,7 @@ Clocks and resets
      - Period in ``shift``
      - Logic
    * - ``clk_core``
-     - 909 ps (1.1 GHz)
+     - 909 ps (1.1 GHz), 800 ps (1.25 GHz) in the speed grade ``ofdm_acq_1g25``
      - 10 ns
      - Everything but the sample FIFO's write side and the ring node
    * - ``clk_smp``
@@ -156,7 +156,7 @@ Sample input
 
 The front-end drives one sample per ``clk_smp`` cycle in which ``fe_smp_valid`` is high. Valid may be low for any number of
 cycles. The samples pass a 16-entry asynchronous FIFO. The core reads at most one sample per cycle, about one in 5.37 cycles
-on average, so the FIFO never fills in operation. If it does fill, the sample is dropped and the sticky status bit
+on average at 909 ps and one in 6.10 at 800 ps, so the FIFO never fills in operation. If it does fill, the sample is dropped and the sticky status bit
 ``SMP_DROP`` is set.
 
 While the sequencer is idle, the core reads samples from the FIFO and drops them. After a restart, sample index n = 0 is the
@@ -168,12 +168,38 @@ Symbol output to the FFT
 
 The stream ``fft_out_*`` follows valid/ready: a sample is transferred in a cycle with ``fft_out_valid`` and
 ``fft_out_ready`` both high. Valid is never withdrawn before the transfer. ``fft_out_sop`` is high with a symbol's first
-sample. Each symbol is exactly N samples (N = 4096 in 4K mode, 8192 in 8K mode).
+sample. Each symbol is exactly N samples (N = 4096 in 4K mode, 8192 in 8K mode). Within a symbol ``fft_out_valid`` stays
+high from its first sample to its last whenever ``fft_out_ready`` is high, so the FFT receives a symbol at one sample per
+cycle unless it stalls the stream itself.
 
 With the correlator's peak at sample n* (see Timing search), symbol k = 0, 1, 2, and so on covers samples
 s_k = n* + 1 + L + k(N + L) to s_k + N - 1, where L is the CP length. The block starts to forward symbol k once sample
-s_k + F has been written to its buffer, with F = 6,683 in 8K mode and 3,350 in 4K mode, and never reads a sample before it has
-been written. Forwarding stops after the symbol in progress when the sequencer returns to timing search or to idle.
+s_k + F has been written to its buffer, and never reads a sample before it has been written. Forwarding stops after the
+symbol in progress when the sequencer returns to timing search or to idle.
+
+F is set so that a reader taking one sample per core cycle never reaches the writer before the symbol's end. It is
+N - N x (core period / sample period) + 16, rounded up, for the grade's core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Core clock
+     - F in 8K mode
+     - F in 4K mode
+     - Stall tolerated before overrun (8K)
+   * - 1.0 to 2.1
+     - 909 ps
+     - 6,683
+     - 3,350
+     - 1,509 samples (7.4 us)
+   * - 3.0 (``ofdm_acq_1g25``)
+     - 800 ps
+     - 6,866
+     - 3,441
+     - 1,326 samples (6.5 us)
+
+A later start is safe at any slower core clock, so the speed grade's F also serves a part whose core runs at 909 ps.
 
 If ``fft_out_ready`` stays low so long that the writer reaches a sample of the current symbol that has not been read, the
 symbol still goes out at full length, the overwritten samples go out as they are then read, the symbol is marked bad and the
@@ -449,7 +475,10 @@ unchanged.
      - ``ID``
      - ro
      - 0xAC03
-     - 0xAC03 from release 2.1, 0xAC02 in releases 1.1 and 2.0, 0xAC01 in release 1.0
+     - 0xAC03 from release 2.1 (release 3.0 too), 0xAC02 in releases 1.1 and 2.0, 0xAC01 in release 1.0
+
+``ID`` names the register map. The speed grade of release 3.0 keeps release 2.1's map and reads 0xAC03 too, so the chip's
+own device identifier tells the two grades apart.
 
 Status bits cross from the core through synchronizers, so ``STATUS`` follows the core a few ring cycles late. The sticky
 events, ``SEARCH_EXHAUSTED`` among them, are collected in the core between snapshots and reach the ring node together on
