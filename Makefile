@@ -239,12 +239,13 @@ views-check: views $(foreach corner,$(CORNERS_VIEWS),$(VIEWS_CHECK)/$(corner)_fl
 
 # Sign-off: the flow to GDS and views from this checkout, every check of the sign-off configuration in
 # both modes, then the project's own checks of the routed block; then the same for the ECO layout of
-# release 1.1 (eco/eco.mk), the compact layout of release 2.0 (flow/compact/compact.mk) and the
-# metal-only change of release 2.1 (eco/metal/metal.mk) (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# release 1.1 (eco/eco.mk), the compact layout of release 2.0 (flow/compact/compact.mk), the
+# metal-only change of release 2.1 (eco/metal/metal.mk) and the 1.25 GHz speed grade of release 3.0
+# (flow/1g25/1g25.mk) (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-signoff: finish eco compact metal-layout
+signoff: finish eco compact metal-layout 1g25
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  || { echo "== signoff: the sign-off run failed"; failed=1; }; \
@@ -256,6 +257,7 @@ signoff: finish eco compact metal-layout
 	$(MAKE) --no-print-directory eco-signoff || { echo "== signoff: the sign-off of the ECO layout failed"; failed=1; }; \
 	$(MAKE) --no-print-directory compact-signoff || { echo "== signoff: the sign-off of the compact layout failed"; failed=1; }; \
 	$(MAKE) --no-print-directory metal-signoff || { echo "== signoff: the sign-off of the metal-only change failed"; failed=1; }; \
+	$(MAKE) --no-print-directory 1g25-signoff || { echo "== signoff: the sign-off of the speed grade failed"; failed=1; }; \
 	test $$failed -eq 0
 
 # CI: synthesis through global placement, then equivalence of that netlist with the RTL
@@ -329,4 +331,4 @@ include eco/metal/src.mk
 include eco/metal/metal.mk
 include eco/metal/layout.mk
 include grade/src.mk
--include flow/1g25/1g25.mk
+include flow/1g25/1g25.mk

@@ -57,4 +57,9 @@ proc record_metrics {stage {overflow -} {drc -}} {
   puts $out [join $lines "\n"]
   close $out
   puts "metrics: $line"
+
+  # a layout's own figures of the stage, such as the speed grade's east input and clocks
+  if {[info exists ::env(STAGE_REPORT_TCL)]} {
+    source $::env(STAGE_REPORT_TCL)
+  }
 }

@@ -30,15 +30,19 @@ CLOCK_PIN_TOLERANCE_UM = 10.0
 CHAIN_LIMIT = 1000
 CHAIN_CLOCKS = {**{number: "clk_core" for number in range(14)}, 14: "clk_smp", 15: "clk_ring"}
 
-# Targets of each layout: the release's and the compact derivative's
+# Targets of each layout: the release's, the compact derivative's and the speed grade's
 PROFILES = {
     "release": {"results": "build/ofdm_acq", "floorplan": "floorplan.tcl", "floorplan_settings": ["utilization", "inset", "keepout"],
                 "east_pin_top": EAST_PIN_TOP_UM, "power_config": "signoff/ofdm_acq.toml"},
     "compact": {"results": "build/ofdm_acq_compact", "floorplan": os.path.join("compact", "floorplan.tcl"),
                 "floorplan_settings": ["inset", "keepout", "west_band", "channel", "band_rows", "die_area_ceiling"],
                 "east_pin_top": 166.0, "power_config": "signoff/ofdm_acq_compact.toml"},
+    "1g25": {"results": "build/ofdm_acq_1g25", "floorplan": os.path.join("compact", "floorplan.tcl"),
+             "floorplan_settings": ["inset", "keepout", "west_band", "channel", "band_rows", "die_area_ceiling"],
+             "east_pin_top": 166.0, "power_config": "signoff/ofdm_acq_1g25.toml"},
 }
 DIE_AREA_CEILING_UM2 = 60000.0
+COMPACT_PROFILES = ("compact", "1g25")
 SITE_WIDTH_UM = 0.054
 MACRO_HALO_UM = 1.0
 
@@ -58,6 +62,11 @@ SPARE_UNITS = ["u_acq_seq", "u_acq_regs", "u_ring_node"]
 REACH_WINDOW_UM = (60.0, 54.0)
 REACH_MARGIN_UM = 30.0
 REACH_LEAST = {"flops": 4, "buffers": 8, "logic gates": 142}
+
+# Speed grade: release 2.0's outline exactly, and spare flops on the other two clocks beside the logic that they
+# clock, as clock: (unit, least unused flops, farthest from the unit's centre in um, whether in the west band)
+GRADE_DIE_UM = (299.865, 199.910)
+GRADE_SPARE_CLOCKS = {"clk_ring": ("u_ring_node", 8, 30.0, False), "clk_smp": ("u_smp_fifo", 4, 45.0, True)}
 
 # Macro row from west to east, with the orientation that brings clk and address to the south end
 MACRO_PLAN = [
@@ -185,7 +194,10 @@ def check_outline(block, dbu, cell_area, macro_area, profile):
            "insets " + " ".join(f"{inset:.3f}" for inset in insets) + f" um (plan {CORE_INSET_UM})")
     core_area = um(core.dx(), dbu) * um(core.dy(), dbu)
     share = 100 * (cell_area + macro_area) / core_area
-    if profile == "compact":
+    if profile == "1g25":
+        report("outline/die", abs(width - GRADE_DIE_UM[0]) < 5e-4 and abs(height - GRADE_DIE_UM[1]) < 5e-4,
+               f"die {width:.3f} x {height:.3f} um (release 2.0's {GRADE_DIE_UM[0]:.3f} x {GRADE_DIE_UM[1]:.3f})")
+    if profile in COMPACT_PROFILES:
         report("outline/die_area", width * height <= DIE_AREA_CEILING_UM2,
                f"{width * height:.1f} um2 (at most {DIE_AREA_CEILING_UM2:.0f}); ({cell_area:.1f} cells + {macro_area:.1f} macros) / {core_area:.1f} um2 core = {share:.2f}%")
         return width
@@ -638,10 +650,13 @@ def check_port_registers(block, dbu):
            f"worst {worst[1]} ({worst[2]}) at {worst[0]:.1f} um")
 
 
-def read_spares(path):
-    """{instance: (cluster, master, x_um, y_um, used)}. A metal change's table adds a sixth column, used (yes or no)."""
+def read_spares(path, clocks=None):
+    """{instance: (cluster, master, x_um, y_um, used)}. A metal change's table adds a sixth column, used (yes or no).
+    With a dict as clocks, the table must have a clock column after y_um, which fills the dict by instance."""
     rows = {}
     columns = ["cluster", "instance", "master", "x_um", "y_um"]
+    if clocks is not None:
+        return read_spares_with_clocks(path, columns, rows, clocks)
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header not in (columns, columns + ["used"]):
@@ -655,6 +670,27 @@ def read_spares(path):
                 if used not in ("yes", "no"):
                     raise ValueError
                 rows[plain(fields[1])] = (int(fields[0]), fields[2], float(fields[3]), float(fields[4]), used == "yes")
+            except ValueError:
+                raise RuntimeError(f"{path}:{number}: unreadable or repeated row {line.strip()!r}") from None
+    return rows
+
+
+def read_spares_with_clocks(path, columns, rows, clocks):
+    """The speed grade's table: a clock column (a port for flops, - for the rest), then an optional used."""
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header not in (columns + ["clock"], columns + ["clock", "used"]):
+            raise RuntimeError(f"{path}: header {header} is not cluster, instance, master, x_um, y_um, clock and an optional used")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != len(header) or plain(fields[1]) in rows or not fields[5]:
+                    raise ValueError
+                used = fields[6] if len(fields) > 6 else "no"
+                if used not in ("yes", "no"):
+                    raise ValueError
+                rows[plain(fields[1])] = (int(fields[0]), fields[2], float(fields[3]), float(fields[4]), used == "yes")
+                clocks[plain(fields[1])] = fields[5]
             except ValueError:
                 raise RuntimeError(f"{path}:{number}: unreadable or repeated row {line.strip()!r}") from None
     return rows
@@ -692,7 +728,7 @@ def distance_to_box(x, y, box):
     return (dx * dx + dy * dy) ** 0.5
 
 
-def check_spares(block, dbu, path, table, marks=None):
+def check_spares(block, dbu, path, table, marks=None, clocks=None, west_band=None):
     print("-- spare cells", flush=True)
     used = {name for name, row in table.items() if row[4]}
     spares, clusters, others, standard = {}, {}, collections.Counter(), 0
@@ -768,8 +804,10 @@ def check_spares(block, dbu, path, table, marks=None):
     report("spares/keepout", not inside_keepout, f"{len(inside_keepout)} spare cells in the north-east {KEEPOUT_UM:.0f} um square"
            + (f": {some(inside_keepout)}" if inside_keepout else ""))
 
-    # trace every unused spare's pins: inputs to the cluster's tie cell, flop clocks to clk_core, outputs open
+    # trace every unused spare's pins: inputs to the cluster's tie cell, flop clocks to clk_core (or the clock that
+    # the speed grade's table names), outputs open
     untied, unclocked, driving, inputs = [], [], [], 0
+    traced = collections.Counter()
     for name, inst in cells:
         if name in used:
             continue
@@ -778,8 +816,11 @@ def check_spares(block, dbu, path, table, marks=None):
             pin = iterm.getMTerm().getName()
             if iterm.isInputSignal() and is_register(inst.getMaster()) and pin == "CLK":
                 source, _ = trace_back(iterm, through_clock_gates=True)
-                if source is None or hasattr(source, "getInst") or plain(source.getName()) != "clk_core":
-                    unclocked.append(f"{name}/CLK from {describe(source)}")
+                wanted = "clk_core" if clocks is None else clocks.get(name, "-")
+                if source is None or hasattr(source, "getInst") or plain(source.getName()) != wanted:
+                    unclocked.append(f"{name}/CLK from {describe(source)}" + ("" if clocks is None else f" (table {wanted})"))
+                else:
+                    traced[wanted] += 1
             elif iterm.isInputSignal():
                 inputs += 1
                 driver, port = driver_of(iterm.getNet())
@@ -794,8 +835,14 @@ def check_spares(block, dbu, path, table, marks=None):
     report("spares/tie_inputs", not untied, f"{len(untied)} of {inputs} spare inputs not on their cluster's tie cell: {some(untied, 3)}" if untied else
            f"{inputs} spare inputs (flop clocks aside) on their cluster's tie cell")
     flops = sum(is_register(inst.getMaster()) for name, inst in cells if name not in used)
-    report("spares/clock", flops > 0 and not unclocked, f"{len(unclocked)} of {flops} spare flops not clocked from clk_core: {some(unclocked, 3)}" if unclocked else
-           f"{flops} spare flops clocked from port clk_core" + (" (used ones aside)" if used else ""))
+    if clocks is None:
+        report("spares/clock", flops > 0 and not unclocked, f"{len(unclocked)} of {flops} spare flops not clocked from clk_core: {some(unclocked, 3)}" if unclocked else
+               f"{flops} spare flops clocked from port clk_core" + (" (used ones aside)" if used else ""))
+    else:
+        report("spares/clock", flops > 0 and not unclocked, f"{len(unclocked)} of {flops} spare flops not clocked as the table lists: {some(unclocked, 3)}" if unclocked else
+               f"{flops} spare flops clocked as the table lists: " + ", ".join(f"{count} from {clock}" for clock, count in sorted(traced.items()))
+               + (" (used ones aside)" if used else ""))
+        check_spare_clocks(block, dbu, cells, used, clocks, west_band)
     report("spares/outputs_open", not driving, f"{len(driving)} spare outputs drive pins: {some(driving, 3)}" if driving else
            "no spare output drives a pin" + (" (used ones aside)" if used else ""))
     if used:
@@ -913,6 +960,35 @@ def check_spare_marks(spares, marks):
            f"{len(gates)} spare gates and tie cells and {len(nets)} tie nets dont-touch")
 
 
+def check_spare_clocks(block, dbu, cells, used, clocks, west_band):
+    """Speed grade: enough unused spare flops on each other clock, traced to its port and placed beside its unit."""
+    for clock, (unit, least, reach, in_west_band) in sorted(GRADE_SPARE_CLOCKS.items()):
+        members = [inst for inst in block.getInsts() if plain(inst.getName()).startswith(unit + ".")]
+        if not members:
+            report(f"spares/{clock}", False, f"no cell named {unit}.*")
+            continue
+        points = [centre(inst.getBBox()) for inst in members]
+        unit_x = um(sum(x for x, _ in points) / len(points), dbu)
+        unit_y = um(sum(y for _, y in points) / len(points), dbu)
+        listed, near, far = 0, 0, []
+        for name, inst in cells:
+            if name in used or not is_register(inst.getMaster()) or clocks.get(name) != clock:
+                continue
+            listed += 1
+            source, _ = trace_back(inst.findITerm("CLK"), through_clock_gates=True)
+            x, y = (um(value, dbu) for value in centre(inst.getBBox()))
+            distance = ((x - unit_x) ** 2 + (y - unit_y) ** 2) ** 0.5
+            on_clock = source is not None and not hasattr(source, "getInst") and plain(source.getName()) == clock
+            placed = distance <= reach and (not in_west_band or (west_band is not None and x < west_band))
+            if on_clock and placed:
+                near += 1
+            else:
+                far.append(f"{name} at ({x:.1f}, {y:.1f}) um, {distance:.1f} um" + ("" if on_clock else f", clocked from {describe(source)}"))
+        where = f"within {reach:.0f} um of {unit}'s centre ({unit_x:.1f}, {unit_y:.1f}) um" + (f" and west of x = {west_band} um" if in_west_band else "")
+        report(f"spares/{clock}", near >= least, f"{near} of {listed} unused spare flops listed on {clock} clocked from it {where} (at least {least})"
+               + (f"; elsewhere: {some(far, 3)}" if far else ""))
+
+
 def read_sources(path):
     """The chip's feed points from the sign-off configuration's [power] sources: {net: [(layer, x, y)]}."""
     text = open(path).read()
@@ -962,7 +1038,7 @@ def check_layers(block, def_text):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design and the flow's settings to the floorplan and scan targets.")
-    parser.add_argument("--profile", choices=sorted(PROFILES), default="release", help="targets of the release layout or of the compact derivative")
+    parser.add_argument("--profile", choices=sorted(PROFILES), default="release", help="targets of the release layout, the compact derivative or the speed grade")
     parser.add_argument("--def", dest="def_file", default=None, help="placed DEF (3_1_gpl or later; default: the profile's 3_1_gpl.def)")
     parser.add_argument("--netlist", default=None, help="synthesized netlist that sized the floorplan (default: the profile's 1_synth.v)")
     parser.add_argument("--chains", default=None, help="chain, position, instance, clock, polarity (default: the profile's scan_chains.tsv)")
@@ -976,7 +1052,8 @@ def main():
 
     # fill the defaults from the profile's results folder
     profile = PROFILES[args.profile]
-    compact = args.profile == "compact"
+    compact = args.profile in COMPACT_PROFILES
+    grade = args.profile == "1g25"
     args.def_file = args.def_file or os.path.join(profile["results"], "3_1_gpl.def")
     args.netlist = args.netlist or os.path.join(profile["results"], "1_synth.v")
     args.chains = args.chains or os.path.join(profile["results"], "scan_chains.tsv")
@@ -992,7 +1069,7 @@ def main():
         inputs["spares"] = args.spares
     if compact and args.marks:
         inputs["marks"] = args.marks
-    print("-- inputs" + (" (compact profile)" if compact else ""), flush=True)
+    print("-- inputs" + (f" ({args.profile} profile)" if compact else ""), flush=True)
     absent = [f"{label} {path}" for label, path in inputs.items() if not path or not os.path.exists(path)]
     absent += [path for path in cell_lefs if not os.path.isfile(path)]
     report("inputs", not absent, f"missing: {', '.join(absent)}" if absent else ", ".join(f"{label} {path}" for label, path in inputs.items()))
@@ -1026,11 +1103,13 @@ def main():
     check_keepout(block, dbu)
     check_pins(block, dbu, width, profile["east_pin_top"])
     check_macros(block, dbu, settings if compact else None)
-    table = read_spares(args.spares) if compact else {}
+    spare_clocks = {} if grade else None
+    table = read_spares(args.spares, spare_clocks) if compact else {}
     check_chains(block, args.chains, spares=compact, used={name for name, row in table.items() if row[4]})
     if compact:
         check_port_registers(block, dbu)
-        check_spares(block, dbu, args.spares, table, read_marks(args.marks) if args.marks else None)
+        west_band = float(settings["west_band"]) if grade and settings.get("west_band") is not None else None
+        check_spares(block, dbu, args.spares, table, read_marks(args.marks) if args.marks else None, spare_clocks, west_band)
     check_feed_points(block, dbu, args.power_config)
     check_layers(block, def_text)
     return finish()

@@ -46,7 +46,7 @@ array set start {}
 foreach path $paths {
   set end_pin [$path pin]
   set slack [expr {[$path slack] * 1e12}]
-  set start_pin [lindex [[$path path] pins] end]
+  set start_pin [get_property $path startpoint]
   set family [family_of $end_pin]
   if {![info exists count($family)]} {
     set count($family) 0
