@@ -2,11 +2,11 @@
 
 SIGNOFF_CONFIG := signoff/ofdm_acq.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-eco ci-flow ci-early ci-floorplan ci-compact ci-metal
+CI_STEPS := ci-signoff ci-eco ci-flow ci-early ci-floorplan ci-compact ci-metal ci-1g25
 RESULTS ?= build/ofdm_acq
 PLACED_DEF := $(RESULTS)/3_1_gpl.def
 
-.PHONY: ci ci-signoff ci-eco ci-early ci-floorplan ci-compact ci-metal checks-final
+.PHONY: ci ci-signoff ci-eco ci-early ci-floorplan ci-compact ci-metal ci-1g25 checks-final
 
 # Run every step, even after a failure, and count them
 ci:
@@ -41,6 +41,12 @@ ci-compact: eco-src
 ci-metal: metal-src
 	signoff run signoff/ofdm_acq_metal.toml --only lock,design,bench --out build/signoff_ci_metal -j $(THREADS)
 	$(MAKE) --no-print-directory metal-equiv-synth
+
+# the 1.25 GHz speed grade: its configuration's lock, design and bench, its flow through global placement with
+# the early sign-off and the floorplan check, and the equivalence of that netlist with its patched RTL
+ci-1g25: grade-src
+	signoff run signoff/ofdm_acq_1g25.toml --only lock,design,bench --out build/signoff_ci_1g25 -j $(THREADS)
+	$(MAKE) --no-print-directory 1g25-ci-flow 1g25-equiv
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early -j $(THREADS)

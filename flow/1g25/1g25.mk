@@ -327,3 +327,10 @@ runs/1g25_trial_families.tsv: $(GRADE_TRIAL_RESULTS)/families_3_1_gpl.tsv $(GRAD
 	    printf "%s\teast_input\tfft_out_ready\t-\t%s\t%s\n", stage, $$2, $$3 }' $(GRADE_TRIAL_RESULTS)/east_input.tsv; } > $@
 
 1g25-trial: runs/1g25_trial_families.tsv
+
+# equivalence of the grade's netlist after global placement with its patched RTL
+.PHONY: 1g25-equiv
+1g25-equiv: LOGS = $(GRADE_LOGS)
+1g25-equiv: $(GRADE_RESULTS)/3_1_gpl_equiv.v
+	$(call run_stage,g_equiv,$(MAKE) --no-print-directory -f tools/equiv.mk -f tools/tools.mk RESULTS=$(GRADE_RESULTS) \
+	  SYNTH_STAGES=$(GRADE_SYNTH_STAGES) RTL_FILES='$(GRADE_RTL_FILES)' LIBS_SLOW='$(LIBS_SLOW)' check)
