@@ -89,9 +89,14 @@ sources.VSS = [
   ["M7", 17.0, 180.0], ["M7", 57.0, 180.0], ["M7", 97.0, 180.0], ["M7", 137.0, 180.0], ["M7", 177.0, 180.0], ["M7", 217.0, 180.0], ["M7", 257.0, 180.0], ["M7", 297.0, 180.0],
 ]
 
-# Runs that the main bench's twelve runs and 40 s leave no room for, as in release 1.1's configuration. Nine are
-# release 2.1's: three halts with HALT_ON_EXHAUST set, ended by RUN or by a core reset, and RUN low, rst_smp_n or
-# rst_core_n in the cycle of the last offsets' frame end, with the bit set and with it cleared.
+# Runs that the main bench's twelve runs and 40 s leave no room for, as in release 2.1's configuration, all at the
+# grade's 800 ps with the grade's cases (build/grade_src). The bench of the grade (grade/tb.patch) adds to every run
+# the check that fft_out_valid stays high inside a symbol while fft_out_ready is high and the front-end sends a
+# sample in every clk_smp cycle, which the forward margin F of 6,866 and 3,441 keeps at 800 ps. After release 2.1's
+# 26 runs come two of the grade's own: backlog_lock, the workload case with a backlog in the sample FIFO, written one
+# sample every five core cycles, while the correlator's metric rises to the lock at the model's n* (its write issue
+# monitor is in ofdm_acq_probes.sv); and the workload at release 2.1's 909 ps on the grade's RTL, through the
+# bench's own +core_period_ns, which wins over the +period_ns that the sign-off adds last to every run.
 [[extra_bench]]
 top = "ofdm_acq_tb"
 files = ["build/grade_src/tb/ofdm_acq_tb.sv", "build/grade_src/tb/ofdm_acq_probes.sv"]
@@ -101,50 +106,52 @@ plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit", "+test=bad_preamble_
             "+test=lock_sweep", "+test=exhausted", "+test=exhausted_same_cycle", "+test=plc_search_run_cleared",
             "+test=plc_search_rst_core", "+test=halt", "+test=halt_rst_core", "+test=halt_rst_core_idle",
             "+test=last_frame_run_low", "+test=last_frame_run_low_halt", "+test=last_frame_rst_smp",
-            "+test=last_frame_rst_smp_halt", "+test=last_frame_rst_core", "+test=last_frame_rst_core_halt"]
+            "+test=last_frame_rst_smp_halt", "+test=last_frame_rst_core", "+test=last_frame_rst_core_halt",
+            "+test=backlog_lock", "+test=workload +core_period_ns=0.909"]
 
-# Faults of release 2.1, planted in the patched RTL of build/metal_src and caught by the main bench. The copies
-# lack the case files over 1 MB unless a fault needs them.
+# Faults of release 2.1, planted in the grade's patched RTL of build/grade_src (grade/faults/, the same changes as
+# eco/metal/faults/, which patch build/metal_src) and caught by the grade's main bench at 800 ps. The copies lack
+# the case files over 1 MB unless a fault needs them.
 
 # CTRL reads bit 2 as 0, which the ring access run reads back
 [[fault]]
-patch = "eco/metal/faults/halt_bit_not_read.patch"
+patch = "grade/faults/halt_bit_not_read.patch"
 fails = "bench"
 needs = ["build/grade_src/tests/cases/*/*.hex"]
 
 # A CTRL write takes FFT_MODE from bit 2, the wrong tap of a metal change, so the 8K runs run in 4K
 [[fault]]
-patch = "eco/metal/faults/halt_bit_into_fft_mode.patch"
+patch = "grade/faults/halt_bit_into_fft_mode.patch"
 fails = "bench"
 needs = ["build/grade_src/tests/cases/*/*.hex"]
 
 # Clearing RUN sets the halt instead of ending it, so no run starts
 [[fault]]
-patch = "eco/metal/faults/halt_set_by_run_low.patch"
+patch = "grade/faults/halt_set_by_run_low.patch"
 fails = "bench"
 needs = ["build/grade_src/tests/cases/*/*.hex"]
 
 # A core reset leaves the sequencer halted, so the core reset run with RUN set never starts again
 [[fault]]
-patch = "eco/metal/faults/halt_after_core_reset.patch"
+patch = "grade/faults/halt_after_core_reset.patch"
 fails = "bench"
 needs = ["build/grade_src/tests/cases/*/*.hex"]
 
 # A sample reset in PLC search sets SEARCH_EXHAUSTED, which the sample reset run reads
 [[fault]]
-patch = "eco/metal/faults/exhausted_on_sample_reset.patch"
+patch = "grade/faults/exhausted_on_sample_reset.patch"
 fails = "bench"
 needs = ["build/grade_src/tests/cases/*/*.hex"]
 
 # A loss of lock sets SEARCH_EXHAUSTED, which the false hit run reads after its loss
 [[fault]]
-patch = "eco/metal/faults/exhausted_on_loss.patch"
+patch = "grade/faults/exhausted_on_loss.patch"
 fails = "bench"
 needs = ["build/grade_src/tests/cases/*/*.hex"]
 
 # Clearing RUN in PLC search sets SEARCH_EXHAUSTED, which the configuration change runs read
 [[fault]]
-patch = "eco/metal/faults/exhausted_on_run_cleared.patch"
+patch = "grade/faults/exhausted_on_run_cleared.patch"
 fails = "bench"
 needs = ["build/grade_src/tests/cases/*/*.hex"]
 
