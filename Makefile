@@ -332,3 +332,14 @@ include eco/metal/metal.mk
 include eco/metal/layout.mk
 include grade/src.mk
 include flow/1g25/1g25.mk
+
+# Tags of each release from the README's release table (rows "| 1.0 | 2b4b28c | ..."), since a clone holds no tags
+.PHONY: release-tags
+release-tags:
+	@rows=$$(sed -n 's/^| *\([0-9][0-9]*\.[0-9][0-9]*\) *| *\([0-9a-f]\{7,40\}\) *|.*/\1 \2/p' README.md); \
+	test -n "$$rows" || { echo "release-tags: no release row in README.md"; exit 1; }; \
+	echo "$$rows" | while read release commit; do \
+	  git rev-parse --verify --quiet "$$commit^{commit}" >/dev/null \
+	    || { echo "release-tags: release $$release names $$commit, which is not a commit here"; exit 1; }; \
+	  git tag -f "v$$release" "$$commit" >/dev/null && echo "release-tags: v$$release = $$commit"; \
+	done

@@ -418,3 +418,67 @@ covering runs are in ``runs/metal_release_2_1.rst`` and in the bench of release 
        ``rst_core_n``.
      - Bench runs ``halt_rst_core`` (``RUN`` kept: the core starts again) and ``halt_rst_core_idle`` (``RUN`` cleared
        first: the core stays idle with the configuration taken again).
+
+Speed grade (release 3.0)
+-------------------------
+
+These rows come from the review of the plan's section "Faster speed grade (release 3.0)" and keep the names of that
+review's findings; they are not the rows of the section Second review above. The covering runs are in
+``runs/1g25.rst``, ``runs/1g25_flow.rst`` and ``runs/grade_bench.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The correlator's peak search, stages 13 to 18 of ``cp_corr``, is a loop that closes in five cycles only because
+       the buffer writer issues at most one sample every five cycles. A plain register in its multiply or compare makes
+       it six, so a sample is compared with the best of two samples before and n* can come out wrong; a six-cycle issue
+       instead overruns the sample FIFO.
+     - serious
+     - The loop is listed as a recurrence bounded by five cycles, to be met by a lookahead on the sign or a second
+       bypass, never a plain register. The trial at 800 ps left no failing endpoint in stages 13 to 18 after
+       placement, so the grade adds no register and no cycle there.
+     - Extra bench run ``backlog_lock`` (a backlog in the sample FIFO written one sample every five core cycles while
+       the metric rises, lock at the model's n*) and the workload at 800 ps (main) and 909 ps (extra), all passing;
+       the trial's family table in the run record.
+   * - S2
+     - ``fft_out_ready`` advances the output FIFO in the cycle it arrives, so a registered copy sends a sample twice or
+       loses one, and left as released its slack is about +6 ps at 800 ps before the tree moves its capture flops.
+     - serious
+     - Ready drives only the load enable of the port register through a two-level tree; the read pointer, the prefetch
+       register and the credits advance from the registered take ``moved`` (``grade/rtl_ready.patch``); the flow hangs
+       the port register on its own clock buffer at or after the mean arrival.
+     - The random-stall run ``stalls`` at 800 ps (main bench); the east input's slack after placement and at sign-off in
+       the run record (at least +40 ps at SS).
+   * - S3
+     - The bench's bin-pipeline probe requires seven stages from the bin pins to the lane accumulators and binds the
+       resolved ``lane_acc_i`` and ``lane_acc_q``; registers in ``diff_prod`` or carry-save accumulators fail it.
+     - serious
+     - The bin pipeline keeps seven stages and the accumulators stay resolved; the grade changes neither.
+     - The probe's extra runs at 800 ps (24,585 to 540,490 accumulator updates checked a run, all passing); the stage
+       table in the specification.
+   * - S4
+     - The bench compared forwarded data only on valid and ready, so the released F passed at 800 ps although the reader
+       meets the writer near sample 7,993 (8K) and 4,006 (4K); and the sign-off ran the bench at the first clock of the
+       design description, 909 ps.
+     - serious
+     - The grade's design description names ``clk_core`` at 0.8 ns. The grade's bench patch adds a check that fails
+       when ``fft_out_valid`` drops inside a symbol while ready is high and the front-end sends a sample every cycle.
+       F becomes 6,866 and 3,441.
+     - The new check, seen failing with the released F at 800 ps (``runs/grade_gap_check_bad_input.txt``); the bench
+       at 800 ps and the workload at 909 ps on the grade's RTL.
+   * - S5
+     - The CORDIC takes each direction from the sign of the exact y, so carry-save form changes the corrections, and
+       splitting an iteration costs a cycle each; the score read-modify-write saturates at 32,767, which a carry-save
+       sum cannot do.
+     - serious
+     - Both stay feed-forward: a failing CORDIC iteration is retimed within its stage, and the read-modify-write keeps
+       an odd latency and a resolved sum. The trial needed neither, and no cycle was added.
+     - Bench correction checks at 800 ps (16 updates in the main runs, 98 in the extra runs, compared with the model);
+       ``symbol_cycles`` 8,242, at most 8,256.

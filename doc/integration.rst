@@ -662,3 +662,51 @@ are unchanged. The release 2.1 timing models differ from release 2.0's by at mos
 Software that uses the halt clears ``RUN`` before it resets the core if the block must stay
 halted, and clears ``SEARCH_EXHAUSTED`` before it sets ``RUN`` again or resets the core with ``RUN``
 set.
+
+Speed grade of 1.25 GHz (release 3.0)
+-------------------------------------
+
+Release 3.0 is the level ``ofdm_acq_1g25``: release 2.1's function and registers, ``ID`` 0xAC03, with ``clk_core`` at
+800 ps, laid out again in release 2.0's outline with release 2.0's pins, so that the chip's slot and its wiring to the
+block take either grade. Its abstract has the same pins and shapes as ``views/ofdm_acq_compact.lef`` (the project's
+pins check compares them), and the cell is still named ``ofdm_acq``, so a chip reads the views of one grade.
+``make 1g25`` builds it into ``build/ofdm_acq_1g25/`` with its own flow (``flow/1g25/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Abstract
+     - ``views/ofdm_acq_1g25.lef``
+   * - Timing models
+     - ``views/ofdm_acq_1g25_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Layout, netlist, parasitics, constraints
+     - ``8_final.gds``, ``8_final.v``, ``8_final*.spef``, ``8_final.sdc`` in ``build/ofdm_acq_1g25``
+   * - Scan chains
+     - ``build/ofdm_acq_1g25/scan_chains_ordered.tsv``, stitched again by clock leaf after the tree
+   * - Spare cells
+     - ``runs/1g25_spare_cells.tsv``, with a clock column
+
+What differs for the chip:
+
+- ``clk_core`` runs at 800 ps. The port budgets keep their values in ps (east inputs 410, east outputs 360, north 400,
+  west corrections 450), so the chip's side of each budget is unchanged and the block's side is 109 ps shorter.
+  Scan ports of the core chains get 40% of 800 ps. The constraints are ``constraints/ofdm_acq_1g25_func.sdc`` and,
+  for shift, ``constraints/ofdm_acq_shift.sdc``.
+- The forward margin F is 6,866 in 8K mode and 3,441 in 4K mode. The FFT may stall the forward stream for at most
+  1,326 samples (6.5 us) of an 8K symbol before the buffer overruns, against 1,509 in the other releases. The grade
+  also works with ``clk_core`` at 909 ps.
+- The first sample of a forward burst leaves one cycle later than in release 2.1, because ``fft_out_ready`` now loads
+  only the port register and the FIFO advances one cycle after a take (``doc/spec.rst``, section Speed grade).
+- Clock insertion from each clock's root, without derates (``runs/1g25_paths.txt``): ``clk_core`` 233.6 / 247.9 /
+  263.6 ps at SS (min / mean / max) and 137.9 / 147.3 / 159.0 ps at FF, with the SRAMs 95.9 to 99.5 ps (SS) and 58.3
+  to 62.9 ps (FF) ahead of the mean; ``clk_smp`` 133.8 ps and ``clk_ring`` 128.5 ps mean at SS. Balance the chip to
+  the registers' mean, as for the other releases.
+- The spare flops are on three clocks: 110 on ``clk_core``, 12 on ``clk_ring`` beside the ring node and 6 on
+  ``clk_smp`` in the west band, so a later metal change of the grade needs no flop moved between clocks.
+- The static IR drop of the block alone is 1.36% on VDD and 1.47% on VSS, against release 2.0's 1.23% and 1.25%, with
+  the same 40 feed points a rail; the block draws more at 800 ps (``runs/1g25.rst``). Size the chip grid's share of
+  the 2.5% for the grade if both grades may sit in one slot.
+
+The power grid, feed points, keep-out, orientation rules and SRAM placement are release 2.0's.

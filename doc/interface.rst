@@ -168,9 +168,11 @@ Symbol output to the FFT
 
 The stream ``fft_out_*`` follows valid/ready: a sample is transferred in a cycle with ``fft_out_valid`` and
 ``fft_out_ready`` both high. Valid is never withdrawn before the transfer. ``fft_out_sop`` is high with a symbol's first
-sample. Each symbol is exactly N samples (N = 4096 in 4K mode, 8192 in 8K mode). Within a symbol ``fft_out_valid`` stays
-high from its first sample to its last whenever ``fft_out_ready`` is high, so the FFT receives a symbol at one sample per
-cycle unless it stalls the stream itself.
+sample. Each symbol is exactly N samples (N = 4096 in 4K mode, 8192 in 8K mode). While the front-end sends a sample in
+every ``clk_smp`` cycle, ``fft_out_valid`` stays high within a symbol, from its first sample to its last, whenever
+``fft_out_ready`` is high, so the FFT receives the symbol at one sample per cycle unless it stalls the stream itself. A gap
+in the front-end's samples can let the forward catch up with the writer, and valid then drops until the next sample is
+written.
 
 With the correlator's peak at sample n* (see Timing search), symbol k = 0, 1, 2, and so on covers samples
 s_k = n* + 1 + L + k(N + L) to s_k + N - 1, where L is the CP length. The block starts to forward symbol k once sample

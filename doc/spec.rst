@@ -176,7 +176,7 @@ Memories
    * - C
      - ``cp_corr``
      - 1,024 product terms (2 x 19 bits) at addresses 0 to 1,023, 1,024 energy terms at 1,024 to 2,047
-     - Four accesses per sample, about 5.37 core cycles per sample
+     - Four accesses per sample, about 5.37 core cycles per sample at 909 ps and 6.10 at 800 ps
    * - H0, H1
      - ``pilot_track``
      - Last pilot of every subcarrier, 2 x 9 bits and a valid bit, two per word
@@ -457,6 +457,107 @@ its M4 stub stays. Each pair of new flops joins a chain of its own clock between
 polarity. The changed nets are routed on M2 to M4 in a session where every other net is held as special wiring, one
 free track from the held wires, and the new wiring is spliced back into release 2.0's DEF. Only M1 to M4 and V1 to V3
 change. The run record of release 2.1 (``runs/metal_release_2_1.rst``) gives the mapping, timing and masks.
+
+Speed grade (release 3.0)
+-------------------------
+
+Release 3.0 is the level ``ofdm_acq_1g25``: release 2.1's function with ``clk_core`` at 800 ps (1.25 GHz), laid out again
+in release 2.0's outline of 299.865 x 199.910 um with release 2.0's pins, so that the chip's slot and its wiring take
+either grade. The register map, ``ID`` 0xAC03 included, is release 2.1's. Only one interface constant changes, the
+forward margin F. The RTL is release 2.1's with a patch layer of the grade's own (``grade/``), applied to a copy in a build
+folder of its own, and the layout has its own flow (``flow/1g25/``).
+
+Forward margin
+~~~~~~~~~~~~~~
+
+The reader forwards one sample per core cycle, while the writer commits one sample per sample period. Forwarding of a symbol
+starts once sample s + F is committed, so the reader reaches sample s + N - 1 after N core cycles, by which time the writer
+has committed F + N x (core period / sample period) samples past s. The reader never waits for the writer when that is at
+least N, and 16 samples are kept in hand for the FIFO and the synchronizer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock
+     - Cycles per sample
+     - F in 8K mode
+     - F in 4K mode
+     - Stall tolerated before overrun (8K)
+   * - 909 ps (releases 1.0 to 2.1)
+     - 5.37
+     - 6,683
+     - 3,350
+     - 1,509 samples (7.4 us)
+   * - 800 ps (release 3.0)
+     - 6.10
+     - 6,866
+     - 3,441
+     - 1,326 samples (6.5 us)
+
+With the released F at 800 ps the reader meets the committed pointer near sample 7,993 of an 8K symbol (4,006 in 4K) and
+``fft_out_valid`` drops inside the symbol. The grade's F starts later, which is safe at any slower core clock, so a part
+whose core runs at 909 ps works with it too. The cost is the stall that the FFT may apply before an overrun, 183 samples
+fewer in 8K mode. The reference model's patch for the grade changes F alone.
+
+Timing budget at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup uncertainty is 24 ps (3%), the hold uncertainty 8 ps, and on-chip variation 5% as in the other releases. A
+register-to-register stage keeps about 600 ps for logic and wire at SS after uncertainty, the flop's setup time and
+clock-to-output and the derates, about 12 LVT gate levels against the 14 that the RTL aims at. The port budgets stay in ns,
+so the room inside the block shrinks by the 109 ps that the period loses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Room inside the block at 800 ps
+   * - East inputs (``fft_bin_*``, ``fft_out_ready``)
+     - 410 ps input delay
+     - 800 - 410 - 24 = 366 ps from pin to flop
+   * - East outputs (``fft_out_*``)
+     - 360 ps output delay
+     - 800 - 360 - 24 = 416 ps from flop to pin
+   * - North outputs (``plc_*``)
+     - 400 ps output delay
+     - 376 ps
+   * - West corrections (``fe_corr_*``)
+     - 450 ps output delay
+     - 326 ps
+   * - Scan ports of chains 0 to 13
+     - 40% of the period, 320 ps
+     - 456 ps
+
+Paths fall into three kinds. Recurrences cannot take a register: the lane accumulators (one cycle, kept resolved as
+``lane_acc_i`` and ``lane_acc_q``), the correlator's sliding sums, the tracker's common-phase and slope sums, and the
+correlator's peak search, stages 13 to 18 of ``cp_corr``, a loop of five cycles that closes because the buffer writer
+issues at most one sample every five cycles. That loop must stay within five cycles, by a lookahead on the sign or a second
+bypass and never by a plain register. Feed-forward paths can take a register, but the CORDIC takes each direction from the
+sign of the exact y, so a failing iteration is retimed within its stage (both x + y >>> i and x - y >>> i formed, the
+registered sign selecting), and the score read-modify-write keeps an odd read-to-write latency and a resolved sum, since
+it saturates at 32,767. The bin pipeline stays at 7 stages, and ``symbol_cycles`` may grow by at most 14 cycles.
+
+The east input ``fft_out_ready`` cannot take a register, because it advances the output FIFO in the same cycle. In release
+3.0 it drives only the load enable of the port register (``fft_out_valid``, ``fft_out_sop``, ``fft_out_i``, ``fft_out_q``
+and the registered take ``moved``). The port register loads the sample after its own from a prefetch register, or from
+the FIFO head in the cycle after a take, selected by ``moved``. The read pointer, the prefetch register and the credits
+advance from ``moved``, one cycle after the take. The FIFO holds 16 entries behind the prefetch and port registers, so the
+credits are unchanged, and the first sample of a burst leaves one cycle later than in release 2.1. The flow hangs the port
+register on a clock leaf at or after the mean ``clk_core`` arrival.
+
+Closure at 800 ps
+~~~~~~~~~~~~~~~~~
+
+A trial synthesized release 2.1's RTL at 800 ps and placed it in the compact floorplan with scan flops, clock gates, OCV
+and uncertainty in. Before timing repair, the failing endpoints at SS were the correlator's sliding sums (worst
+-646 ps, on unbuffered nets), the scan outputs and the sample buffer's forward stage; after placement with repair none
+failed, and the worst path, a CORDIC iteration, had +53.9 ps. The grade's RTL therefore changes nothing for timing: the
+peak search, the bin pipeline (seven stages), the CORDIC and the score read-modify-write are release 2.1's, no cycle is
+added between an 8K symbol's first bin and its last score write and pilot update, and ``symbol_cycles`` stays 8,242 at
+800 and at 909 ps. The only RTL change besides F is the output FIFO's ready path above. The run record of the grade
+(``runs/1g25.rst``) gives the family table, the layout's timing per corner, the clock figures, hold buffers, IR drop,
+power and spare cells.
 
 Scan
 ----

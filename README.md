@@ -8,9 +8,33 @@ core runs at 1.1 GHz; the block has nine fakeram7_2048x39 SRAMs and about 52,000
 
 ![Routed block, release 2.0](runs/compact_routed.png)
 
+A clone of this repository holds the main branch only and no tags, so each release is named here by its commit. `make
+release-tags` creates the tags `v1.0` to `v2.1` from the table below in a clone (it reads the rows whose second column is
+a commit).
+
+| Release | Commit | Level and configuration | Built by | Verdict |
+| --- | --- | --- | --- | --- |
+| 1.0 | 2b4b28c | `ofdm_acq`, `signoff/ofdm_acq.toml` | `make finish` | SIGNOFF PASS (release runs so-11, so-13, so-14, so-17) |
+| 1.1 | cc4011e | `ofdm_acq`, `signoff/ofdm_acq_eco.toml` | `make eco` | SIGNOFF PASS (so-13, so-14, so-17) |
+| 2.0 | 8e2e4d0 | `ofdm_acq`, `signoff/ofdm_acq_compact.toml` | `make compact` | SIGNOFF PASS (so-15, so-17) |
+| 2.1 | 69338e0 | `ofdm_acq`, `signoff/ofdm_acq_metal.toml` | `make metal-layout` | SIGNOFF PASS (so-17) |
+
+**Release 3.0 (in progress).** Release 3.0 is the 1.25 GHz speed grade, the level `ofdm_acq_1g25`: release 2.1's
+function and registers (`ID` 0xAC03) with `clk_core` at 800 ps, laid out again in release 2.0's outline of 299.865 x
+199.910 um with release 2.0's pins, so that the chip's slot and its wiring take either grade (`doc/spec.rst`, section
+Speed grade; `runs/1g25.rst`). One constant changes: the forward margin F is 6,866 in 8K mode and 3,441 in 4K mode, so
+that the one-sample-per-cycle forward never meets the writer at 800 ps. The grade's RTL is release 2.1's patched copy
+with the layer `grade/` (F, and an output FIFO whose `fft_out_ready` loads only the port register), built by `make
+1g25` with its own flow in `flow/1g25/`. A trial of release 2.1's RTL at 800 ps met timing after placement (worst +53.9
+ps at SS), so no change was made for timing and no cycle was added: `symbol_cycles` stays 8,242. The layout (run g6)
+has +21.5 ps of setup at SS, +10.3 ps of hold at FF and the east input `fft_out_ready` +107.4 ps at SS, with 617 hold
+buffers, 2.2% SLVT cells, 898 spare cells (12 flops on `clk_ring`, 6 on `clk_smp`) and a static IR drop of 1.36% on
+VDD and 1.47% on VSS. The grade's whole sign-off, so-g2, is below; the release run over all five configurations on one
+commit has not run yet.
+
 **Release 2.1.** Release 2.1 is release 2.0 with one metal-only change: `CTRL` bit 2 `HALT_ON_EXHAUST`, which stops
 the block in idle after an exhausted PLC search until software clears `RUN`, and `ID` 0xAC03 (`doc/interface.rst`,
-section PLC search). It is built from commit 69338e0 (tag `v2.1`) by `make metal-layout`, which connects 29 of release
+section PLC search). It is built from commit 69338e0 by `make metal-layout`, which connects 29 of release
 2.0's spare cells (4 SDFHx1, 8 NAND2x1, 6 INVx1, 6 NOR2x1, 3 AO22x1 and 2 OA21x2) on release 2.0's final database and
 routes the 60 changed nets on M2 to M4 around every other net (`runs/metal_release_2_1.rst`). No cell was added,
 removed, moved or resized, fill included, and only the masks of M1 to M4 and V1 to V3 changed; M5 to M7 and V4 to V6
@@ -19,13 +43,13 @@ with an empty build folder, built all four layouts and gave **SIGNOFF PASS** on 
 `signoff/ofdm_acq_eco.toml` (release 1.1), `signoff/ofdm_acq_compact.toml` (release 2.0) and
 `signoff/ofdm_acq_metal.toml` (release 2.1), with every own check passing on each layout (run so-17,
 `runs/signoff.rst`). Two items stay open (see the open weaknesses below): at SS, 34 endpoints outside the change move
-by up to 1.38 ps, over the plan's 1 ps, and one mutant in the new logic survives the main bench. Later commits change only documents and run records.
+by up to 1.38 ps, over the plan's 1 ps, and one mutant in the new logic survived the main bench in that run; a ring access test added for release 3.0 now catches it (`runs/grade_bench.rst`), and release 2.1's configuration runs that test too.
 
 **Release 2.0.** Release 2.0 is the compact derivative of release 1.1 for the cost-reduced chip: release 1.1's function,
 pins and interfaces (cell `ofdm_acq`, `ID` 0xAC02) laid out again in a die of 299.865 x 199.910 um, 59,946.0 um2 against
 release 1.0's 78,153.9 um2 (23% less). Its port registers stand within 22.3 um of their pins, and 880 spare cells in 55
 clusters wait in the base layers for a metal-only change. It is built by `make compact` from the same checkout
-(`runs/compact.rst`, `doc/spec.rst` section Compact derivative). A clean checkout of commit 8e2e4d0 (tag `v2.0`) gave
+(`runs/compact.rst`, `doc/spec.rst` section Compact derivative). A clean checkout of commit 8e2e4d0 gave
 **SIGNOFF PASS** on `signoff/ofdm_acq_compact.toml` under the release bars (`make compact-signoff SIGNOFF_FLAGS=--release`,
 run so-15: 30 passed, 4 with nothing to judge), and every own check passed on its layout.
 
@@ -37,14 +61,14 @@ configurations on one commit.
 
 **Release 1.1.** Release 1.1 is release 1.0 with one functional ECO: `STATUS` bit 12 `SEARCH_EXHAUSTED`, a sticky
 bit set when the PLC search has tried every offset without a detection, and `ID` 0xAC02 (`doc/interface.rst`, section
-Register ring). It is built from commit cc4011e (tag `v1.1`) by `make eco`, which changes release 1.0's final database with the
+Register ring). It is built from commit cc4011e by `make eco`, which changes release 1.0's final database with the
 patches in `eco/` (`runs/eco_release_1_1.rst`). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that
 commit, with an empty build folder, rebuilt release 1.0 and the ECO layout and gave **SIGNOFF PASS** on both configurations under the release bars:
 `signoff/ofdm_acq.toml` on release 1.0's layout (30 checks passed, 4 with nothing to judge) and `signoff/ofdm_acq_eco.toml`
 on the ECO layout (31 passed, 3 with nothing to judge). Every check of the project's own passed on both layouts in the same
 run (so-13, `runs/signoff.rst`).
 
-**Release 1.0** (commit 2b4b28c, tag `v1.0`) is still built by `make finish` from the frozen RTL in `rtl/`, which the ECO
+**Release 1.0** (commit 2b4b28c) is still built by `make finish` from the frozen RTL in `rtl/`, which the ECO
 leaves unchanged, and still signs off in the same run. `signoff/pending` has no row. `runs/` holds the records of every
 run.
 
@@ -120,24 +144,48 @@ again; the record of the change is `runs/metal_release_2_1.rst`, with a picture 
 | Bench, coverage, mutants (main bench) | 12 of 12; 98.2% / 97.5%; 27 of 30, 16 of 20 | 12 of 12 and 26 extra runs (nine new); coverage passes; 27 of 30, 15 of 20 in the release run (one survivor in the new logic) |
 | Faults planted (`[[fault]]`) | | 7 of 7 caught: 4 in the halt logic, 3 in release 1.1's bit 12 logic |
 
+### Release 3.0 against release 2.1
+
+Release 3.0 runs release 2.1's function at 800 ps in release 2.0's outline and pins, laid out again from synthesis
+with its own flow, so its paths, tree and hold repair are its own. Its figures come from the grade's sign-off so-g2
+and the path report of layout g6 (`runs/1g25.rst`, `runs/1g25_paths.txt`); release 2.1's from so-m1, so-m2 and the
+release run so-17.
+
+| Figure | Release 2.1 | Release 3.0 |
+| --- | --- | --- |
+| `clk_core` period, setup uncertainty | 909 ps, 27.3 ps | 800 ps, 24 ps |
+| Setup slack, `func`, SS / TT / FF (sign-off) | +23.2 / +219.7 / +278.4 ps | +31.1 / +187.4 / +226.0 ps |
+| Hold slack, FF / SS / TT (sign-off) | +9.9 / +26.2 / +14.4 ps | +9.9 / +25.6 / +14.5 ps |
+| East input `fft_out_ready`, setup at SS | +111.5 ps (release 2.0's flow report) | +107.4 ps (path report), +108.8 ps in the flow |
+| `clk_core` insertion at SS, skew, SRAM lead | | 247.9 ps mean, 30.0 ps, 95.9 to 99.5 ps |
+| Forward margin F, 8K / 4K | 6,683 / 3,350 | 6,866 / 3,441 |
+| `symbol_cycles` (bound 8,256) | 8,242 | 8,242, no cycle added |
+| Cells placed and routed, SLVT share | 54,478, 3.6% | 55,871, 2.2% |
+| Hold buffers (scan inputs / port registers / memories) | 599 (release 2.0) | 617 (271 / 342 / 4) |
+| Spare cells (flops on `clk_core` / `clk_ring` / `clk_smp`) | 880 (all 110 flops on `clk_core`), 29 in use | 898 (110 / 12 / 6) |
+| Static IR drop, VDD / VSS (goal 1.70%) | 1.23% / 1.25% | 1.36% / 1.47% |
+| Power at TT, workload run | 82.54 mW | 88.4 mW |
+| Port registers from their pins | 22.3 um | 22.3 um (223 pairs) |
+| Bench, coverage, mutants (main bench) | 12 of 12; 98.0% / 97.3%; 27 of 30, 16 of 20 with the new ring access test | 12 of 12 at 800 ps and 28 extra runs; 98.0% / 97.2%; 27 of 30, 16 of 20 |
+
 ## Views of each release
 
 The chip's top level receives these views of a routed block. `make finish` builds release 1.0's into `build/ofdm_acq/`,
 `make eco` builds release 1.1's into `build/ofdm_acq_eco/`, `make compact` builds release 2.0's into
-`build/ofdm_acq_compact/` and `make metal-layout metal-views` builds release 2.1's into `build/ofdm_acq_metal/`; `make
-signoff` builds all four. All name the cell `ofdm_acq` with the same pins, so a chip reads one release's views.
-Releases 1.0 and 1.1 share an outline, and releases 2.0 and 2.1 share another.
+`build/ofdm_acq_compact/` and `make metal-layout metal-views` builds release 2.1's into `build/ofdm_acq_metal/` and `make 1g25` builds release 3.0's
+into `build/ofdm_acq_1g25/`; `make signoff` builds all five. All name the cell `ofdm_acq` with the same pins, so a chip
+reads one release's views. Releases 1.0 and 1.1 share an outline, and releases 2.0, 2.1 and 3.0 share another.
 
-| View | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 |
-| --- | --- | --- | --- | --- |
-| Layout (GDS, M1-M7) | `build/ofdm_acq/8_final.gds` | `build/ofdm_acq_eco/8_final.gds` | `build/ofdm_acq_compact/8_final.gds` | `build/ofdm_acq_metal/8_final.gds` |
-| Abstract (LEF), committed | `views/ofdm_acq.lef` | `views/ofdm_acq_eco.lef` | `views/ofdm_acq_compact.lef` | `views/ofdm_acq_metal.lef` |
-| Timing models (Liberty, SS, TT, FF), committed | `views/ofdm_acq_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_eco_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_compact_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_metal_slow.lib`, `_typical.lib`, `_fast.lib` |
-| Netlist | `8_final.v` in the results folder | the same | the same | the same |
-| Parasitics (SPEF) | `8_final.spef`, `8_final_slow.spef`, `8_final_typical.spef`, `8_final_fast.spef` | the same | the same | the same |
-| Constraints (SDC) | `8_final.sdc` (mode `func`), `constraints/ofdm_acq_shift.sdc` (mode `shift`) | the same | the same | the same |
-| Scan chains | `scan_chains.tsv` in the results folder | the same; chains 1, 2 and 15 are longer | `scan_chains_ordered.tsv`, stitched again by clock leaf | `scan_chains.tsv`; chains 4 and 15 are two flops longer than release 2.0's |
-| Spare cells | none | none | `runs/compact_spare_cells.tsv` | `runs/metal_spare_cells.tsv`, the 29 used ones marked |
+| View | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0 |
+| --- | --- | --- | --- | --- | --- |
+| Layout (GDS, M1-M7) | `build/ofdm_acq/8_final.gds` | `build/ofdm_acq_eco/8_final.gds` | `build/ofdm_acq_compact/8_final.gds` | `build/ofdm_acq_metal/8_final.gds` | `build/ofdm_acq_1g25/8_final.gds` |
+| Abstract (LEF), committed | `views/ofdm_acq.lef` | `views/ofdm_acq_eco.lef` | `views/ofdm_acq_compact.lef` | `views/ofdm_acq_metal.lef` | `views/ofdm_acq_1g25.lef` |
+| Timing models (Liberty, SS, TT, FF), committed | `views/ofdm_acq_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_eco_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_compact_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_metal_slow.lib`, `_typical.lib`, `_fast.lib` | `views/ofdm_acq_1g25_slow.lib`, `_typical.lib`, `_fast.lib` |
+| Netlist | `8_final.v` in the results folder | the same | the same | the same | the same |
+| Parasitics (SPEF) | `8_final.spef`, `8_final_slow.spef`, `8_final_typical.spef`, `8_final_fast.spef` | the same | the same | the same | the same |
+| Constraints (SDC) | `8_final.sdc` (mode `func`), `constraints/ofdm_acq_shift.sdc` (mode `shift`) | the same | the same | the same | `8_final.sdc` from `constraints/ofdm_acq_1g25_func.sdc` (800 ps); `shift` the same |
+| Scan chains | `scan_chains.tsv` in the results folder | the same; chains 1, 2 and 15 are longer | `scan_chains_ordered.tsv`, stitched again by clock leaf | `scan_chains.tsv`; chains 4 and 15 are two flops longer than release 2.0's | `scan_chains_ordered.tsv`, stitched again by clock leaf |
+| Spare cells | none | none | `runs/compact_spare_cells.tsv` | `runs/metal_spare_cells.tsv`, the 29 used ones marked | `runs/1g25_spare_cells.tsv`, with each flop's clock |
 
 The netlists, GDS and SPEF are not committed, since they are large build products that make writes again exactly.
 `doc/integration.rst` tells you how to place, feed, clock, time and test two copies, and what differs between the
@@ -175,9 +223,10 @@ Open weaknesses, none of which fails a check:
   new runs catch, were seen caught but cannot be entries. Only one
   floorplan of release 2.0 was laid out; it met the area ceiling at once, so no other was compared.
 - Seven mutants of the draw survive within the bars, each traced to no visible effect at the ports (`runs/mutants.rst`),
-  the same in all four configurations. Release 2.1's release run adds an eighth, in the new logic: survivor 111, the
-  `ADDR_CTRL` match inverted in the next state of `ctrl_halt_on_exhaust`, which the main bench does not catch (the
-  control bar still holds, 15 of 20 against 70%). It needs a better main-bench test, which no run has yet. No mutant of the draw falls in release 1.1's new logic; it was tested by the new
+  the same in all five configurations (renumbered 13, 14, 25, 96, 97, 106 and 110 in the grade's draw). Release 2.1's
+  release run added an eighth, in the new logic: survivor 111, the `ADDR_CTRL` match inverted in the next state of
+  `ctrl_halt_on_exhaust`. The ring access run now writes `CTRL` bit 2 against the other registers' and catches it, on
+  release 2.1 (27 of 30, 16 of 20) and on the grade (`runs/grade_bench.rst`). No mutant of the draw falls in release 1.1's new logic; it was tested by the new
   runs and by hand-made faults only.
 - The bin pipeline check and the lock sweep's monitor run in the extra bench only, because they look inside the design.
   The release bars count the main bench alone, and release 1.1's new runs are all in the extra bench.
@@ -188,6 +237,10 @@ Open weaknesses, none of which fails a check:
 - `build/eco_src/` is one folder that `make eco`, `make compact`, `make ci` and the sign-off targets share, and
   `build/metal_src/` another, so two of them must not run at once in one checkout.
 - A dry run (`make -n signoff`) starts the sign-off, because its recipe calls make.
+- Release 3.0: the four-state run's bench has `clk_core` fixed at 909 ps, so it runs the grade's RTL at release 2.1's
+  period. `build/grade_src/` is a third shared copy. The ready registers' lag behind the mean (+2.7 to +4.4 ps at
+  finish) rests on one measured shift between the trial route and extraction. The grade was laid out in the one
+  floorplan that it requires, release 2.0's.
 
 CI (`.ci/run`, which runs `make ci THREADS=12`) passed its 7 steps, with the new `ci-metal`, in 18 minutes on a clean
 checkout of commit 7d5b4bb with an empty `HOME`, beside two sign-off runs and the start of the release run, against an
@@ -215,7 +268,9 @@ It runs the sign-off's lock, design, bench, coverage and mutants checks; applies
 equivalence check of that netlist against the RTL, the early sign-off on the placed layout, and the floorplan and scan
 target check; and last the compact derivative's lock, its flow through global placement with its early sign-off and
 floorplan check, and the equivalence of that netlist with the patched RTL; and release 2.1's lock, design and bench on
-its patched copy, with the equivalence of its synthesis with the patched RTL (`ci-metal`). Other targets:
+its patched copy, with the equivalence of its synthesis with the patched RTL (`ci-metal`); and the speed grade's lock,
+design and bench on `build/grade_src/`, its flow through global placement with the early sign-off and floorplan check,
+and the equivalence of that netlist with the grade's RTL (`ci-1g25`). Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -223,7 +278,7 @@ its patched copy, with the equivalence of its synthesis with the patched RTL (`c
 | `make finish` | Routed block with GDS, netlist, SPEF and SDC, then the views for the chip (`make views`) |
 | `make views-check` | Compares each corner's timing model with the routed block's own timing, and checks the abstract as the chip reads it |
 | `make views-update` | Copies the built abstract and Liberty views into `views/`, to be committed with a change that moves them |
-| `make signoff` | Rebuilds release 1.0 from the checkout to GDS, then the ECO layout of release 1.1, the compact layout of release 2.0 and the metal-only layout of release 2.1, and runs the four sign-off configurations and the project's own checks on each layout |
+| `make signoff` | Rebuilds release 1.0 from the checkout to GDS, then the ECO layout of release 1.1, the compact layout of release 2.0, the metal-only layout of release 2.1 and the speed grade of release 3.0, and runs the five sign-off configurations and the project's own checks on each layout |
 | `make eco` | Release 1.1: applies the patches in `eco/` to a copy under `build/eco_src/`, synthesizes it, and changes release 1.0's final database into the ECO layout with its GDS, netlist, SPEF, SDC, chain file and views, under `build/ofdm_acq_eco/` (`eco-synth`, `eco-apply` run its first steps alone) |
 | `make eco-signoff` | The ECO configuration `signoff/ofdm_acq_eco.toml` on the ECO layout, then the project's own checks on it (`eco-checks-final`, `eco-views-check`, scan shift and four-state runs on the patched copy); `make signoff` ends with it |
 | `make eco-views-update`, `make eco-picture` | Copies the ECO's views into `views/`; draws the area that the ECO changed (`runs/eco_area.png`) |
@@ -235,6 +290,10 @@ its patched copy, with the equivalence of its synthesis with the patched RTL (`c
 | `make metal-timing`, `metal-masks`, `metal-records` | Every endpoint's slack against release 2.0 at each corner and mode; the GDS layers that differ from release 2.0's; the mapping, marked spare table and picture in `runs/` |
 | `make compact-hold-gap`, `make hold-classes HOLD_RESULTS=FOLDER STAGE=8_final` | Hold per endpoint on global routing's estimate against extraction, by class; hold buffers of a layout by the class of endpoint that they pad |
 | `make paths RESULTS=FOLDER` | Worst paths of the routed block by kind (registers, SRAMs, each port interface, shift, hold) and each clock's insertion delay at SS, TT and FF, under `PATHS_DIR` |
+| `make 1g25` | Release 3.0: the grade's sources (`make grade-src`: release 2.1's patches and `grade/*.patch` under `build/grade_src/`), synthesis at 800 ps and the flow of `flow/1g25/` to GDS and views under `build/ofdm_acq_1g25/`; `1g25-synth` to `1g25-finish` run single stages |
+| `make 1g25-signoff` | The grade's configuration `signoff/ofdm_acq_1g25.toml` on that layout, then the project's own checks on it (`1g25-checks-final` with the pins check against release 2.0's abstract, `1g25-views-check`, scan shift and four-state runs); `make signoff` ends with it |
+| `make 1g25-trial`, `1g25-paths`, `1g25-hold-classes`, `1g25-pictures`, `1g25-spare-table`, `1g25-views-update`, `1g25-equiv` | Release 2.1's RTL at 800 ps in the compact floorplan with the path family table; worst paths by kind and clock figures per corner; hold buffers by class; pictures and spare table in `runs/`; views into `views/`; equivalence of the grade's synthesis with its RTL |
+| `make release-tags` | Creates the tags `vX.Y` from the release table at the top of this file |
 | `make -f scripts/checks.mk scan-sim` | Shifts a pattern through every scan chain of the final netlist |
 | `make -f scripts/checks.mk four-state` | Four-state run: no control output unknown after reset |
 | `python3 model/gen_cases.py` | Regenerates the testbench's cases in `tests/cases/` from the reference model (`--check` tests the model itself) |
@@ -259,5 +318,7 @@ tools named in `tools/README.rst`, with their versions and the step each one run
 - `runs/compact.rst`: the compact derivative's runs, hold repair, grid, timing and comparison with release 1.1.
 - `runs/metal_release_2_1.rst`: the metal-only change of release 2.1, its mapping onto spares, masks, frozen figures,
   timing against release 2.0 and DRC windows.
+- `runs/1g25.rst`: the speed grade of release 3.0: trial, RTL changes, timing per corner, clocks, hold, IR, power, spares
+  and DRC windows; `runs/1g25_flow.rst` its layout runs and `runs/grade_bench.rst` its bench.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
