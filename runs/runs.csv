@@ -74,3 +74,5 @@ so-mb,build/so_metal_bench build/so_metal_mut build/so_metal_faults,"design, ben
 so-dm1,"build/drc_m_s1 to s9","drc alone with --seed 1 to 9 on run m1 (two or three threads each, low priority, beside other runs)",signoff,,,,,0,,,,"PASS 3 of 3 each; with so-m1's draw 297 distinct windows of 600; 13 of the 14 windows that the new wiring crosses, all but (11, 3); keep-out 0 of 9; 19 to 79 minutes each"
 so-16,build/rel21 (clean checkout),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on commit 581a6b2, all four configurations",signoff,,,,,,,,,"SIGNOFF PASS ofdm_acq (30 passed), ofdm_acq_eco (31), ofdm_acq_compact (30), every own check passing on the three layouts; ofdm_acq_metal stopped on errors: the target had built neither build/metal_src nor the metal synthesis, which its configuration reads; fixed in 69338e0"
 so-17,build/rel21b (clean checkout),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on commit 69338e0: all four layouts built and signed off in one run",signoff,23.2,,9.9,0,0,8915.9,54478,3.6,"SIGNOFF PASS ofdm_acq (30), ofdm_acq_eco (31), ofdm_acq_compact (30), ofdm_acq_metal (32 passed; record 16 of 16; faults 7 of 7; mutants 27 of 30 and 15 of 20, survivor 111 new); every own check passes on each layout; layouts equal so-16's and run m1's; 125 minutes"
+g6-14,build/ofdm_acq_1g25,"run g6 built again by make 1g25 THREADS=14 on commit 0f6bd7e (4 minutes), on a replaced machine",finish,21.5,0,10.3,0,0,9069.7,55871,2.2,"the four committed views equal byte for byte, so the layout is run g6's; east input +108.8 ps after routing"
+so-g2,build/so_g2,"make 1g25-signoff THREADS=14 SIGNOFF_FLAGS=--record on run g6-14, commit 0f6bd7e",signoff,31.1,,9.9,0,0,9069.7,55871,2.2,"SIGNOFF PASS ofdm_acq_1g25 (30 passed; frozen, antenna, levels N/A; record wrote 14 figures); own checks: floorplan 76 of 76, pins 5 of 5, GDS layers 5 of 5, SLVT 1 of 1, views 29 of 29, scan shift 22 of 22, four-state 18 of 18; 74 minutes"

@@ -13,6 +13,20 @@ ofdm_acq,setup_slack_ns,0.051252
 ofdm_acq,synth_cells,49102
 ofdm_acq,timed_endpoints,46848
 ofdm_acq,wire_length_um,325235
+ofdm_acq_1g25,bench_symbol_cycles,8242
+ofdm_acq_1g25,cell_area_um2,9069.74
+ofdm_acq_1g25,core_area_um2,57905.2
+ofdm_acq_1g25,die_area_um2,59946
+ofdm_acq_1g25,excepted_endpoints,6720
+ofdm_acq_1g25,exceptions,24
+ofdm_acq_1g25,hold_slack_ns,0.009856
+ofdm_acq_1g25,max_delays_ns,10.8
+ofdm_acq_1g25,period_ns,0.8
+ofdm_acq_1g25,power_mw,88.4412
+ofdm_acq_1g25,setup_slack_ns,0.03111
+ofdm_acq_1g25,synth_cells,50426
+ofdm_acq_1g25,timed_endpoints,47020
+ofdm_acq_1g25,wire_length_um,338011
 ofdm_acq_compact,bench_symbol_cycles,8242
 ofdm_acq_compact,cell_area_um2,8915.9
 ofdm_acq_compact,core_area_um2,57905.2

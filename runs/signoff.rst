@@ -1,6 +1,21 @@
 Sign-off of the routed block
 ============================
 
+Speed grade (release 3.0), run so-g2
+------------------------------------
+
+The grade's configuration ``signoff/ofdm_acq_1g25.toml`` ran whole on layout g6, built again by ``make 1g25
+THREADS=14`` on commit 0f6bd7e, by::
+
+    make 1g25-signoff THREADS=14 SIGNOFF_FLAGS=--record GRADE_SIGNOFF_OUT=build/so_g2
+
+It gave ``SIGNOFF PASS ofdm_acq_1g25: 30 passed; not applicable: frozen, antenna, levels, record`` in 74 minutes, and
+wrote the grade's 14 figures into ``runs/signoff.csv`` (record has nothing to compare in a recording run). Setup at
+SS +31.1 ps, hold +9.9 ps at FF, power 88.44 mW, mutants 27 of 30 and 16 of 20, faults 7 of 7, gate-level simulation
+24 of 24, DRC on 120 of 600 windows. Every own check passed on the layout: floorplan 76 of 76, pins against release
+2.0's abstract 5 of 5, GDS layers 5 of 5, SLVT 2.2%, views 29 of 29, scan shift 22 of 22 and four-state 18 of 18
+(``runs/1g25_signoff_excerpt.txt``). This is not a release run: the release bars were not applied.
+
 Release 2.1 run on commit 69338e0
 ---------------------------------
 
