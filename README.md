@@ -29,8 +29,10 @@ with the layer `grade/` (F, and an output FIFO whose `fft_out_ready` loads only 
 ps at SS), so no change was made for timing and no cycle was added: `symbol_cycles` stays 8,242. The layout (run g6)
 has +21.5 ps of setup at SS, +10.3 ps of hold at FF and the east input `fft_out_ready` +107.4 ps at SS, with 617 hold
 buffers, 2.2% SLVT cells, 898 spare cells (12 flops on `clk_ring`, 6 on `clk_smp`) and a static IR drop of 1.36% on
-VDD and 1.47% on VSS. The grade's whole sign-off, so-g2, is below; the release run over all five configurations on one
-commit has not run yet.
+VDD and 1.47% on VSS. The grade's whole sign-off on that layout, run so-g2 on commit 0f6bd7e, gave **SIGNOFF PASS** on
+`signoff/ofdm_acq_1g25.toml` (30 passed; frozen, antenna and levels with nothing to judge), with every own check passing
+(`runs/signoff.rst`). The release run over all five configurations on one commit, with the release bars, is the step
+that makes it release 3.0; until it has passed, release 3.0 is open.
 
 **Release 2.1.** Release 2.1 is release 2.0 with one metal-only change: `CTRL` bit 2 `HALT_ON_EXHAUST`, which stops
 the block in idle after an exhausted PLC search until software clears `RUN`, and `ID` 0xAC03 (`doc/interface.rst`,
