@@ -30,10 +30,11 @@ ci-signoff:
 ci-eco: eco-src
 	signoff run signoff/ofdm_acq_eco.toml --only lock,design,bench --out build/signoff_ci_eco -j $(THREADS)
 
-# the compact derivative: its configuration's lock, its flow through global placement with the early
-# sign-off and the floorplan check, and the equivalence of that netlist with release 1.1's RTL
+# the compact derivative: its configuration's lock and design (a run with the lock alone judges nothing where no
+# lock is at hand, and fails), its flow through global placement with the early sign-off and the floorplan
+# check, and the equivalence of that netlist with release 1.1's RTL
 ci-compact: eco-src
-	signoff run signoff/ofdm_acq_compact.toml --only lock --out build/signoff_ci_compact -j $(THREADS)
+	signoff run signoff/ofdm_acq_compact.toml --only lock,design --out build/signoff_ci_compact -j $(THREADS)
 	$(MAKE) --no-print-directory compact-ci-flow compact-equiv
 
 # the metal-only change of release 2.1, without its layout: its configuration's lock, design and bench, and
