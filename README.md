@@ -32,7 +32,11 @@ buffers, 2.2% SLVT cells, 898 spare cells (12 flops on `clk_ring`, 6 on `clk_smp
 VDD and 1.47% on VSS. The grade's whole sign-off on that layout, run so-g2 on commit 0f6bd7e, gave **SIGNOFF PASS** on
 `signoff/ofdm_acq_1g25.toml` (30 passed; frozen, antenna and levels with nothing to judge), with every own check passing
 (`runs/signoff.rst`). The release run over all five configurations on one commit, with the release bars, is the step
-that makes it release 3.0; until it has passed, release 3.0 is open.
+that makes it release 3.0, and it has not finished: run so-18 (`make signoff SIGNOFF_FLAGS=--release THREADS=14` on a
+clean clone of commit 70c0e9d) gave SIGNOFF PASS on releases 1.0 and 1.1 with every own check passing, and was still
+signing off release 2.0 when the session that ran it ended, so releases 2.0, 2.1 and 3.0 have no release verdict on
+that commit. Release 3.0 is open until one such run passes on all five (`runs/runs.csv`). The later commits change CI
+(01e7554) and documents only.
 
 **Release 2.1.** Release 2.1 is release 2.0 with one metal-only change: `CTRL` bit 2 `HALT_ON_EXHAUST`, which stops
 the block in idle after an exhausted PLC search until software clears `RUN`, and `ID` 0xAC03 (`doc/interface.rst`,
@@ -244,9 +248,12 @@ Open weaknesses, none of which fails a check:
   finish) rests on one measured shift between the trial route and extraction. The grade was laid out in the one
   floorplan that it requires, release 2.0's.
 
-CI (`.ci/run`, which runs `make ci THREADS=12`) passed its 7 steps, with the new `ci-metal`, in 18 minutes on a clean
-checkout of commit 7d5b4bb with an empty `HOME`, beside two sign-off runs and the start of the release run, against an
-aim of 20 minutes (run ci-5 in `runs/runs.csv`). The commits from there to 581a6b2 change only the integration notes and the recorded figures in `runs/signoff.csv`.
+CI (`.ci/run`, which runs `make ci THREADS=12`) ran its 8 steps, with the new `ci-1g25`, on a clean clone of commit
+70c0e9d with an empty `HOME`, beside the release run at 14 threads, in 45 minutes (run ci-6 in `runs/runs.csv`). Seven
+steps passed, `ci-1g25` among them. `ci-compact` failed: on a machine without the lock its lock-only sign-off judges
+nothing, and a run that judges nothing fails. Commit 01e7554 adds the compact configuration's design check to that
+step, which then passed alone in the same clone in 5 minutes. The whole of CI has not run again since, and its time
+alone on the machine, against the aim of about 30 minutes, is not measured.
 
 ## RTL freeze
 
