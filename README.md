@@ -33,9 +33,9 @@ VDD and 1.47% on VSS. The grade's whole sign-off on that layout, run so-g2 on co
 `signoff/ofdm_acq_1g25.toml` (30 passed; frozen, antenna and levels with nothing to judge), with every own check passing
 (`runs/signoff.rst`). The release run over all five configurations on one commit, with the release bars, is the step
 that makes it release 3.0, and it has not finished: run so-18 (`make signoff SIGNOFF_FLAGS=--release THREADS=14` on a
-clean clone of commit 70c0e9d) gave SIGNOFF PASS on releases 1.0 and 1.1 with every own check passing, and was still
-signing off release 2.0 when the session that ran it ended, so releases 2.0, 2.1 and 3.0 have no release verdict on
-that commit. Release 3.0 is open until one such run passes on all five (`runs/runs.csv`). The later commits change CI
+clean clone of commit 70c0e9d) gave SIGNOFF PASS on releases 1.0, 1.1 and 2.0 with every own check passing, and was still
+signing off release 2.1 when the session that ran it ended, so releases 2.1 and 3.0 have no release verdict on that
+commit. Release 3.0 is open until one such run passes on all five (`runs/runs.csv`). The later commits change CI
 (01e7554) and documents only.
 
 **Release 2.1.** Release 2.1 is release 2.0 with one metal-only change: `CTRL` bit 2 `HALT_ON_EXHAUST`, which stops
