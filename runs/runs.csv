@@ -78,3 +78,4 @@ g6-14,build/ofdm_acq_1g25,"run g6 built again by make 1g25 THREADS=14 on commit 
 so-g2,build/so_g2,"make 1g25-signoff THREADS=14 SIGNOFF_FLAGS=--record on run g6-14, commit 0f6bd7e",signoff,31.1,,9.9,0,0,9069.7,55871,2.2,"SIGNOFF PASS ofdm_acq_1g25 (30 passed; frozen, antenna, levels N/A; record wrote 14 figures); own checks: floorplan 76 of 76, pins 5 of 5, GDS layers 5 of 5, SLVT 1 of 1, views 29 of 29, scan shift 22 of 22, four-state 18 of 18; 74 minutes"
 ci-6,clean clone,"CI by .ci/run (make ci THREADS=12) on commit 70c0e9d with an empty HOME, beside the release run so-18 at 14 threads",ci,,,,,,,,,"7 passed, 1 failed, 45 minutes: ci-compact's lock-only sign-off judged nothing without a lock at hand and failed; fixed in 01e7554, whose ci-compact passed alone in the same clone in 5 minutes; ci-1g25 passed"
 so-18,build/rel30 (clean clone),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on commit 70c0e9d, all five configurations, started 14:35",signoff,,,,,,,,,"not finished when the session ended: SIGNOFF PASS ofdm_acq (29 passed), ofdm_acq_eco (30 passed) and ofdm_acq_compact (29 passed) under the release bars, with every own check on their layouts passing (floorplan 56, 56 and 73 of each, views 29 of 29, scan shift 22 of 22, four-state 18 of 18); release 2.1's sign-off was running; releases 2.1 and 3.0 have no verdict from this run"
+ci-7,clean clone,"CI by .ci/run (make ci THREADS=12) on commit 5710793 with an empty HOME, at nice 10 beside the release run so-19 at 14 threads",ci,,,,,,,,,"8 passed, 0 failed, 1374 s (23 minutes); the CI service's own run on the same commit passed in 1407 s"

@@ -248,12 +248,10 @@ Open weaknesses, none of which fails a check:
   finish) rests on one measured shift between the trial route and extraction. The grade was laid out in the one
   floorplan that it requires, release 2.0's.
 
-CI (`.ci/run`, which runs `make ci THREADS=12`) ran its 8 steps, with the new `ci-1g25`, on a clean clone of commit
-70c0e9d with an empty `HOME`, beside the release run at 14 threads, in 45 minutes (run ci-6 in `runs/runs.csv`). Seven
-steps passed, `ci-1g25` among them. `ci-compact` failed: on a machine without the lock its lock-only sign-off judges
-nothing, and a run that judges nothing fails. Commit 01e7554 adds the compact configuration's design check to that
-step, which then passed alone in the same clone in 5 minutes. The whole of CI has not run again since, and its time
-alone on the machine, against the aim of about 30 minutes, is not measured.
+CI (`.ci/run`, which runs `make ci THREADS=12`) passed all 8 steps, `ci-compact` and `ci-1g25` among them, on a
+clean clone of commit 5710793 with an empty `HOME`, in 1,374 s (23 minutes), at a lower priority beside a release run
+at 14 threads (run ci-7 in `runs/runs.csv`). The CI service's own run on that commit passed in 1,407 s. Both are under
+the aim of about 30 minutes. The earlier run ci-6 on commit 70c0e9d had failed `ci-compact`, which commit 01e7554 fixed.
 
 ## RTL freeze
 
