@@ -670,7 +670,8 @@ Release 3.0 is the level ``ofdm_acq_1g25``: release 2.1's function and registers
 800 ps, laid out again in release 2.0's outline with release 2.0's pins, so that the chip's slot and its wiring to the
 block take either grade. Its abstract has the same pins and shapes as ``views/ofdm_acq_compact.lef`` (the project's
 pins check compares them), and the cell is still named ``ofdm_acq``, so a chip reads the views of one grade.
-``make 1g25`` builds it into ``build/ofdm_acq_1g25/`` with its own flow (``flow/1g25/``).
+``make 1g25`` builds it into ``build/ofdm_acq_1g25/`` with its own flow (``flow/1g25/``). Release 3.0 is commit
+5710793, signed off with the other four releases in the release run so-19.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,10 @@ power, spares and DRC windows. The layout is run g6 of ``runs/1g25_flow.rst`` (i
 repair in detail); ``make 1g25 THREADS=14`` built it again on commit 0f6bd7e, in 4 minutes, with the four committed
 views equal byte for byte. The bench of the grade is recorded in ``runs/grade_bench.rst``. The sign-off figures
 come from the grade's whole sign-off so-g2 on that build (``runs/signoff.rst``), the paths from ``make 1g25-paths``
-on it (``runs/1g25_paths.txt``, each corner in a session of its own).
+on it (``runs/1g25_paths.txt``, each corner in a session of its own). The release run so-19 on a clean clone of
+commit 5710793, which is release 3.0, built the layout again from an empty build folder and gave SIGNOFF PASS on
+``signoff/ofdm_acq_1g25.toml`` under the release bars, with the same figures as so-g2 and the committed views
+(``runs/signoff.rst``, section Release 3.0 run on commit 5710793).
 
 .. image:: 1g25_routed.png
    :width: 600
@@ -31,7 +34,7 @@ Stage      Family (unit, register)             Endpoints  Worst     Launched fro
 3_1_gpl    ``u_smp_buffer`` ``fwd3_valid``     1          -90.7     ``u_smp_buffer.fwd2_valid``
 3_1_gpl    ``u_cp_corr`` ``sum_q``             11         -32.8     ``u_cp_corr.delta_q``
 3_1_gpl    ``u_cp_corr`` ``u_dot.result``      1          -24.8     ``u_cp_corr.u_dot.pair_q``
-3_place    none failing; worst ``u_pilot_track.u_cordic.iter_x``, +53.9 ps
+3_place    none failing                        0          +53.9     worst: ``u_pilot_track.u_cordic.iter_x``
 =========  ==================================  =========  ========  ===================================
 
 Slacks are in ps at SS. At global placement the nets are not yet buffered, and the families are the correlator's
@@ -45,14 +48,14 @@ failing endpoint at any stage after placement. The east input ``fft_out_ready`` 
 RTL changes
 -----------
 
-========================  ===================================================  =========================  ======
-Change                    Path                                                 Slack at SS                Cycles
-========================  ===================================================  =========================  ======
-``grade/rtl.patch``       none (F = 6,866 / 3,441, a constant)                 no timing change           0
-``grade/rtl_ready.patch`` ``fft_out_ready`` into the output FIFO (review S2)   +87.7 ps (trial placed)    0
-                                                                               to +137.8 ps (g6 placed),
-                                                                               +107.4 ps at sign-off
-========================  ===================================================  =========================  ======
+==========================  ===================================================  =========================  ======
+Change                      Path                                                 Slack at SS                Cycles
+==========================  ===================================================  =========================  ======
+``grade/rtl.patch``         none (F = 6,866 / 3,441, a constant)                 no timing change           0
+``grade/rtl_ready.patch``   ``fft_out_ready`` into the output FIFO (review S2)   +87.7 ps (trial placed)    0
+                                                                                 to +137.8 ps (g6 placed),
+                                                                                 +107.4 ps at sign-off
+==========================  ===================================================  =========================  ======
 
 No change was made for timing, since the trial met after placement. ``grade/rtl_ready.patch`` is the plan's change
 for the east input: ready loads only the port register, and the pointer and credits advance from the registered

@@ -1,6 +1,59 @@
 Sign-off of the routed block
 ============================
 
+Release 3.0 run on commit 5710793
+---------------------------------
+
+Release 3.0, the speed grade at 800 ps, was signed off together with every earlier release in one run on a clean
+clone of commit 5710793, with an empty build folder, by::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=14
+
+The target built release 1.0 from the frozen RTL, the ECO layout of release 1.1, the compact layout of release 2.0,
+the metal-only layout of release 2.1 and the grade's layout, then ran the five configurations under the release bars,
+each followed by the project's own checks on its layout (run so-19, 17:48 to 20:10 UTC, 142 minutes on 15 cores, the
+first 23 of them beside the CI run ci-7 at a lower priority). Each build gave the committed views (``rebuilt``, 4 of 4
+on each), and each configuration's figures matched ``runs/signoff.csv`` (``record``, 16 of 16 on each)::
+
+    SIGNOFF PASS ofdm_acq: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS ofdm_acq_eco: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS ofdm_acq_compact: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS ofdm_acq_metal: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS ofdm_acq_1g25: 30 passed; not applicable: lock, frozen, antenna, levels
+
+A clone has no lock at hand, so ``lock`` had nothing to judge in this run, as in so-17 and so-18; ``signoff lock`` in
+the working checkout passed the same day (53 locked files unchanged). Every own check passed on each layout:
+floorplan and scan 56 of 56 (releases 1.0 and 1.1), 73 of 73 (release 2.0), 78 of 78 (release 2.1) and 76 of 76
+(release 3.0); the grade's pins against release 2.0's abstract 5 of 5; GDS layers 5 of 5; SLVT 1 of 1; views 29 of 29;
+scan shift 22 of 22; four-state 18 of 18 on each, with ``ID`` read as ac01, ac02, ac02, ac03 and ac03
+(``runs/release_3_0_excerpt.txt``).
+
+=========================  ================  ================  ================  ================  ================
+Figure (so-19)             Release 1.0       Release 1.1       Release 2.0       Release 2.1       Release 3.0
+=========================  ================  ================  ================  ================  ================
+``clk_core`` period        909 ps            909 ps            909 ps            909 ps            800 ps
+Setup, ``func``, SS        +51.3 ps          +51.3 ps          +23.2 ps          +23.2 ps          +31.1 ps
+Setup, ``func``, TT        +210.9 ps         +210.6 ps         +219.9 ps         +219.7 ps         +187.4 ps
+Setup, ``func``, FF        +258.1 ps         +258.1 ps         +278.9 ps         +278.4 ps         +226.0 ps
+Hold, ``func``, FF         +9.8 ps           +9.8 ps           +9.8 ps           +9.9 ps           +9.9 ps
+Hold, ``func``, SS         +21.5 ps          +21.9 ps          +26.2 ps          +26.2 ps          +25.6 ps
+Hold, ``func``, TT         +14.7 ps          +14.9 ps          +14.4 ps          +14.4 ps          +14.5 ps
+Static IR, worst rail      1.70%             1.70%             1.25%             1.25%             1.47% (VSS)
+Power (TT, workload)       82.18 mW          82.19 mW          82.55 mW          82.54 mW          88.44 mW
+Placed and routed cells    57,391            57,507            54,478            54,478            55,871
+Cell area                  9,113.7 um2       9,123.5 um2       8,915.9 um2       8,915.9 um2       9,069.7 um2
+Mutants (main bench)       27/30, 16/20      27/30, 16/20      27/30, 16/20      27/30, 16/20      27/30, 16/20
+Coverage, lines/branches   98.2% / 97.5%     98.2% / 97.5%     98.2% / 97.5%     98.0% / 97.3%     98.0% / 97.2%
+``symbol_cycles``          8,242             8,242             8,242             8,242             8,242
+Faults                     none planted      none planted      none planted      7 of 7            7 of 7
+=========================  ================  ================  ================  ================  ================
+
+Release 2.1's control mutants now catch 16 of 20, against 15 of 20 in so-17: the ring access run's write of ``CTRL``
+bit 2 (``eco/metal/tb_halt.patch``) catches survivor 111. The seven survivors left in each draw are the ones traced in
+``runs/mutants.rst`` (numbered 13, 14, 25, 96, 97, 106 and 110 in the grade's draw). The grade's figures equal those
+of its own sign-off so-g2 below, since the rebuilt layout is run g6's. The grade's IR is 1.36% on VDD and 1.47% on
+VSS, within the 1.70% goal of its configuration (``goals`` 5 of 5).
+
 Speed grade (release 3.0), run so-g2
 ------------------------------------
 
