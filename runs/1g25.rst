@@ -183,8 +183,10 @@ DRC windows
 -----------
 
 The sign-off's DRC ran the deck on 120 of the die's 600 windows of 10 x 10 um in so-g2 and passed; 65,951 markers
-lie in the 15 rules that stock blocks break too and are not judged. No ``--seed`` run drew further windows of the
-grade, so 480 windows are unchecked.
+lie in the 15 rules that stock blocks break too and are not judged. On the layout that the release run so-19 built,
+its own draw and three ``--seed`` runs each passed, and together checked 242 of the 600 windows (68 of the 80 in the
+logic band, 8 of the 135 over a macro, none of the keep-out's nine); 358 windows are unchecked
+(``runs/drc_windows.rst``, section Release 3.0).
 
 Pictures
 --------

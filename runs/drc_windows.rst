@@ -152,3 +152,63 @@ the six earlier draws on runs c9 and c10 (runs so-c1, so-dc9 and so-dc10: 237 an
 more seeds of the same draw are not expected to reach them: the draw appears to pass over windows
 that hold no cell. Those windows hold the M6 and M7 straps and vias that every other window holds
 too. The west edge, where the west band's logic stands beside the pins, was drawn least of the edges.
+
+Release 3.0
+-----------
+
+The grade's die is release 2.0's, so it has the same 30 x 20 windows of 9.995 um, and each run checks 120 of the 600.
+On the grade's layout as the release run so-19 built it (run g6 again, on a clean clone of commit 5710793), the
+release run's draw and three more draws ran, the seeds side by side at 4 threads each in 849 to 877 s::
+
+  signoff run signoff/ofdm_acq_1g25.toml --only drc --seed N -j 4 --out build/g_drc_sN
+
+=======================================  ========  ========  =====================================
+Run on the grade's layout                Windows   New       Markers in rules not judged (stock)
+=======================================  ========  ========  =====================================
+Release run so-19, default draw          120       120       65,951
+``--seed 1``                             120       59        67,769
+``--seed 2``                             120       44        64,779
+``--seed 3``                             120       19        67,651
+=======================================  ========  ========  =====================================
+
+Every run passed its three items. Over the four, 242 of the 600 windows were checked:
+
+==================  =========  =====
+Place               Checked    Of
+==================  =========  =====
+Logic band          68         80
+Macro channels      25         34
+Macro edges         101        273
+Over a macro        8          135
+Pin edges           49         96
+East pin edge       12         20
+West pin edge       7          20
+Keep-out edge       4          16
+Keep-out            0          9
+==================  =========  =====
+
+Map of the grade's windows, as above::
+
+  19 .m#m##mmm#m#mmm#mm##mmm##m#kkk
+  18 .mmm#mm#m#mmmmm##m#mm#m#mmmkkk
+  17 .mmm#mmmm##mmmm#mm#m#mmm#mmkkk
+  16 .mmm#mmmm##mmmm#mm#mmm#m#m##..
+  15 .mmm#mmmm##mmmm#mm#mmmm##mm.#.
+  14 .mmm#mm#m##mmm##mm#mmmmm#mm...
+  13 #mmm#mmmm##mmmm#m###mmm##mm..#
+  12 .mmm#m#mm##mm#m##m##mmm#mm#..#
+  11 .m#m.mmmm##mmmm#mm##mmmmmmm###
+  10 .mmm.mm#m#mm#mm##m##mmmm#mm###
+   9 #mmm.mmmm#mmmmm#mm##m#m#mm####
+   8 .mmm.mmmm#mmm#m#mm##mmmm#m####
+   7 .mmm.mmmm##mmmm.mm##mmm##m####
+   6 .mm#.mmm###mmmm#mm##mmmm#mm###
+   5 ##mm#mmmm##mmmm.mm#mmmm#mm####
+   4 ##mm#mmmm##mmm#.mm#mmmmmmmm###
+   3 ##mm#mmmm##mm#m#mm#mmmm##mm###
+   2 ########.###.#################
+   1 ##.#####.##########.########..
+   0 ..#######..##...######.####...
+
+As on release 2.0, none of the keep-out's nine windows was drawn, and the draws return to the same windows: the
+third seed added 19. 358 windows, most of them over the macros or at their edges, were not checked on the grade.

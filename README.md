@@ -226,6 +226,8 @@ Not checked for any release:
 - Release 2.1's DRC: ten draws (the release draw of run so-m1 and nine `--seed` runs) checked 297 of 600 windows and
   13 of the 14 windows that the new wiring crosses; window (11, 3), at x 110 to 120 um and y 30 to 40 um, was never
   drawn (`runs/metal_release_2_1.rst`).
+- Release 3.0's DRC: the release run so-19's draw and three `--seed` runs on its layout checked 242 of 600 windows,
+  none of the keep-out's nine (`runs/drc_windows.rst`).
 
 Open weaknesses, none of which fails a check:
 
