@@ -230,8 +230,15 @@ Command: ``make -f scripts/checks.mk four-state FOUR_STATE_RTL=build/grade_src/r
 FOUR_STATE_OUT=build/four_state/grade``.
 
 Result: exit 0, 18 passed and 0 failed. ``ID`` reads ac03, the lock was reached, and no control output was ever unknown
-after reset. ``tb/four_state_tb.sv`` runs ``clk_core`` at 909 ps with fixed delays, so this run checks the grade's RTL
-at release 2.1's period, not at 800 ps.
+after reset. ``tb/four_state_tb.sv`` runs ``clk_core`` at 909 ps with fixed delays, so this run checked the grade's
+RTL at release 2.1's period, not at 800 ps, and so did the release run so-19 on commit 5710793.
+
+After release 3.0, ``grade/four_state.patch`` sets the grade's copy of the four-state bench to a ``clk_core`` of
+800 ps (400 ps high, 400 ps low) and changes nothing else. The same command, with ``FOUR_STATE_OUT=build/four_state/1g25``
+as the grade's sign-off target uses, on the commit that adds the patch: exit 0, 18 passed and 0 failed. ``ID`` reads
+ac03, ``STATUS`` reads 0406 at the end (64,840 ns, against 73,550 ns at 909 ps), and no control output was ever
+unknown after reset; 4,096 forwarded samples with ``fft_out_valid`` had no unknown bit (6,781 at 909 ps, where the run
+is longer).
 
 Second review's runs at 800 ps
 ------------------------------

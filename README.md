@@ -47,7 +47,8 @@ own check of the project passing on each layout (`runs/signoff.rst`, `runs/relea
 | 3.0 | `signoff/ofdm_acq_1g25.toml` | SIGNOFF PASS, 30 passed |
 
 The clone has no lock at hand, so the lock check had nothing to judge there; `signoff lock` in this checkout passes
-(53 locked files unchanged). Later commits change records and documents only.
+(53 locked files unchanged). Later commits change records and documents, and add `grade/four_state.patch` to the grade's own
+four-state run, which the sign-off does not read.
 
 **Release 2.1.** Release 2.1 is release 2.0 with one metal-only change: `CTRL` bit 2 `HALT_ON_EXHAUST`, which stops
 the block in idle after an exhausted PLC search until software clears `RUN`, and `ID` 0xAC03 (`doc/interface.rst`,
@@ -259,8 +260,9 @@ Open weaknesses, none of which fails a check:
 - `build/eco_src/` is one folder that `make eco`, `make compact`, `make ci` and the sign-off targets share, and
   `build/metal_src/` another, so two of them must not run at once in one checkout.
 - A dry run (`make -n signoff`) starts the sign-off, because its recipe calls make.
-- Release 3.0: the four-state run's bench has `clk_core` fixed at 909 ps, so it runs the grade's RTL at release 2.1's
-  period. `build/grade_src/` is a third shared copy. The ready registers' lag behind the mean (+2.7 to +4.4 ps at
+- Release 3.0: in the release run the four-state run's bench had `clk_core` fixed at 909 ps, so it ran the grade's
+  RTL at release 2.1's period. A later commit adds `grade/four_state.patch`, which runs the grade's copy at 800 ps
+  (18 of 18 pass, `runs/grade_bench.rst`); no release run has used it yet. `build/grade_src/` is a third shared copy. The ready registers' lag behind the mean (+2.7 to +4.4 ps at
   finish) rests on one measured shift between the trial route and extraction. The grade was laid out in the one
   floorplan that it requires, release 2.0's.
 
