@@ -267,9 +267,10 @@ Open weaknesses, none of which fails a check:
   floorplan that it requires, release 2.0's.
 
 CI (`.ci/run`, which runs `make ci THREADS=12`) passed all 8 steps, `ci-compact` and `ci-1g25` among them, on a
-clean clone of commit 5710793 with an empty `HOME`, in 1,374 s (23 minutes), at a lower priority beside a release run
-at 14 threads (run ci-7 in `runs/runs.csv`). The CI service's own run on that commit passed in 1,407 s. Both are under
-the aim of about 30 minutes. The earlier run ci-6 on commit 70c0e9d had failed `ci-compact`, which commit 01e7554 fixed.
+clean clone of commit 791fb6f with an empty `HOME`, alone on the machine, in 864 s (14 minutes; run ci-8 in
+`runs/runs.csv`), under the aim of about 30 minutes. On commit 5710793 it passed in 1,374 s beside the release run
+(ci-7), and the CI service's own run on that commit passed in 1,407 s. The earlier run ci-6 on commit 70c0e9d had
+failed `ci-compact`, which commit 01e7554 fixed.
 
 ## RTL freeze
 
