@@ -238,7 +238,7 @@ After release 3.0, ``grade/four_state.patch`` sets the grade's copy of the four-
 as the grade's sign-off target uses, on the commit that adds the patch: exit 0, 18 passed and 0 failed. ``ID`` reads
 ac03, ``STATUS`` reads 0406 at the end (64,840 ns, against 73,550 ns at 909 ps), and no control output was ever
 unknown after reset; 4,096 forwarded samples with ``fft_out_valid`` had no unknown bit (6,781 at 909 ps, where the run
-is longer).
+is longer). The grade's sign-off so-g3 on commit ed60b7f ran it again with the same result (``runs/signoff.rst``).
 
 Second review's runs at 800 ps
 ------------------------------

@@ -82,3 +82,4 @@ ci-7,clean clone,"CI by .ci/run (make ci THREADS=12) on commit 5710793 with an e
 so-19,/var/cache clone (clean),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on a clean clone of commit 5710793 with an empty build folder: all five layouts built and signed off in one run",signoff,31.1,,9.9,0,0,9069.7,55871,2.2,"release 3.0: SIGNOFF PASS ofdm_acq (29 passed), ofdm_acq_eco (30), ofdm_acq_compact (29), ofdm_acq_metal (31; mutants 27 of 30 and 16 of 20, survivor 111 caught), ofdm_acq_1g25 (30; setup SS/TT/FF +31.1/+187.4/+226.0 ps, hold FF +9.9 ps, IR 1.36%/1.47%, 88.44 mW); lock not applicable in a clone; rebuilt 4 of 4 and record 16 of 16 on each; every own check passes on each layout; 142 minutes"
 g-drc,/var/cache clone (clean),"signoff run signoff/ofdm_acq_1g25.toml --only drc --seed N -j 4 for N = 1, 2, 3 on the grade's layout of release run so-19 (commit 5710793), side by side",signoff,,,,,,,,,"each drc 3 of 3 passed (SIGNOFF PARTIAL, drc only) in 849 to 877 s; 59, 44 and 19 new windows; 242 of 600 distinct with so-19's draw (scripts/drc_windows.py); keep-out windows never drawn"
 ci-8,clean clone,"CI by .ci/run (make ci THREADS=12) on commit 791fb6f with an empty HOME, alone on the machine",ci,,,,,,,,,"8 passed, 0 failed, 864 s (14 minutes)"
+so-g3,/var/cache clone (clean),"make 1g25-signoff SIGNOFF_FLAGS=--release THREADS=14 on a clean clone of commit ed60b7f (grade/four_state.patch added), empty build folder",signoff,31.1,,9.9,0,0,9069.7,55871,2.2,"SIGNOFF PASS ofdm_acq_1g25 (30 passed; lock, frozen, antenna, levels N/A) under the release bars; rebuilt 4 of 4, record 16 of 16; own checks 76, 5, 5, 1, 29, 22 and 18 (four-state at 800 ps) pass; 29 minutes; the other four configurations not run"

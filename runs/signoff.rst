@@ -54,6 +54,18 @@ bit 2 (``eco/metal/tb_halt.patch``) catches survivor 111. The seven survivors le
 of its own sign-off so-g2 below, since the rebuilt layout is run g6's. The grade's IR is 1.36% on VDD and 1.47% on
 VSS, within the 1.70% goal of its configuration (``goals`` 5 of 5).
 
+The grade's sign-off after release 3.0, run so-g3
+--------------------------------------------------
+
+On a clean clone of commit ed60b7f, which adds ``grade/four_state.patch`` (the grade's four-state run at 800 ps) and
+records only, ``make 1g25-signoff SIGNOFF_FLAGS=--release THREADS=14`` built the grade's layout from an empty build
+folder and gave ``SIGNOFF PASS ofdm_acq_1g25: 30 passed; not applicable: lock, frozen, antenna, levels`` under the
+release bars in 29 minutes, with ``rebuilt`` 4 of 4 and ``record`` 16 of 16 (setup +31.1 ps at SS, hold +9.9 ps at
+FF, 88.44 mW, IR 1.47% on the worse rail, as in so-19). Every own check passed: floorplan 76 of 76, pins 5 of 5, GDS
+layers 5 of 5, SLVT 1 of 1, views 29 of 29, scan shift 22 of 22, and four-state 18 of 18 with ``clk_core`` at 800 ps
+(``ID`` ac03; 4,096 forwarded samples with no unknown bit). This run covers release 3.0's configuration alone; the
+other four were not run on this commit.
+
 Speed grade (release 3.0), run so-g2
 ------------------------------------
 

@@ -262,7 +262,8 @@ Open weaknesses, none of which fails a check:
 - A dry run (`make -n signoff`) starts the sign-off, because its recipe calls make.
 - Release 3.0: in the release run the four-state run's bench had `clk_core` fixed at 909 ps, so it ran the grade's
   RTL at release 2.1's period. A later commit adds `grade/four_state.patch`, which runs the grade's copy at 800 ps
-  (18 of 18 pass, `runs/grade_bench.rst`); no release run has used it yet. `build/grade_src/` is a third shared copy. The ready registers' lag behind the mean (+2.7 to +4.4 ps at
+  (18 of 18 pass, `runs/grade_bench.rst`); the grade's own sign-off under the release bars on commit
+  ed60b7f (so-g3) passed with it, but no release run over all five configurations has used it yet. `build/grade_src/` is a third shared copy. The ready registers' lag behind the mean (+2.7 to +4.4 ps at
   finish) rests on one measured shift between the trial route and extraction. The grade was laid out in the one
   floorplan that it requires, release 2.0's.
 
