@@ -269,8 +269,8 @@ Open weaknesses, none of which fails a check:
 
 CI (`.ci/run`, which runs `make ci THREADS=12`) passed all 8 steps, `ci-compact` and `ci-1g25` among them, on a
 clean clone of commit 791fb6f with an empty `HOME`, alone on the machine, in 864 s (14 minutes; run ci-8 in
-`runs/runs.csv`), under the aim of about 30 minutes. On commit 5710793 it passed in 1,374 s beside the release run
-(ci-7), and the CI service's own run on that commit passed in 1,407 s. The earlier run ci-6 on commit 70c0e9d had
+`runs/runs.csv`), inside the aim of 20 minutes. Two runs on commit 5710793 passed but missed that aim: 1,374 s
+beside the release run (ci-7, 22.9 minutes), and 1,407 s in the CI service's own run (23.5 minutes). The earlier run ci-6 on commit 70c0e9d had
 failed `ci-compact`, which commit 01e7554 fixed.
 
 ## RTL freeze
