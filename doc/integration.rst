@@ -402,6 +402,12 @@ Tie ``ring_id`` (4 bits) to a different value on each copy, and to a value that 
 the ring uses. It is registered at the pin like the ring's data and timed with the ring's budget,
 so tie cells at the chip serve.
 
+Keep ``ring_in_valid`` low at a copy from the assertion of its ``rst_ring_n`` until the third
+``clk_ring`` edge after the release. The node drops every word while it is in reset, other nodes'
+frames included, and takes the first word after it as a header, so a frame cut by the release is
+read from its data word. A data word with bit 14 clear and this copy's id in bits 11:8 is then
+executed as an access.
+
 Reset and the FFT
 -----------------
 

@@ -45,19 +45,28 @@ released through the domain's two-flop reset synchronizer. A reset of one domain
    * - ``rst_core_n``
      - All acquisition state and the core copies of the configuration reset, and ``CFG_VALID`` clears. Its synchronized
        assertion holds the FIFO's write side in reset, so samples are dropped. The ring node keeps forwarding frames and
-       answers every access to this node with the error flag until the core is out of reset. The ring node then marks the
-       whole configuration pending and sends it again, the core takes it, and a ``RUN`` that is still set starts acquisition
-       without any register being written again. The FFT channel that serves this block must be reset with ``rst_core_n``.
-       It drops partial input and pending bins and starts again at the next ``fft_out_sop``.
+       answers every access to this node with the error flag until the core is out of reset, and for up to 8 ``clk_ring``
+       cycles after ``rst_core_n`` rises. An access whose answer leaves within 3 ``clk_ring`` cycles after ``rst_core_n``
+       asserts may be answered either way. If a configuration register has been written since the last ring reset, the
+       ring node then marks the whole configuration pending and sends it again, the core takes it, and a ``RUN`` that is
+       still set starts acquisition without any register being written again. After power-up, with all three resets,
+       ``CFG_VALID`` reads 0 until the first configuration write has been taken. ``PLC_POS`` and ``PEAK_OFFSET`` are set
+       to 0. The FFT channel that serves this block must be reset with ``rst_core_n``. It drops partial input and pending
+       bins and starts again at the next ``fft_out_sop``.
    * - ``rst_ring_n``
      - The ring node and its registers return to their reset values, ``CFG_PENDING`` clears and the core side of the
        configuration handshake resets. The core copies and ``CFG_VALID`` keep their values until the next configuration
-       write.
+       write. ``PLC_POS`` and ``PEAK_OFFSET`` keep their values in the core, but read 0 until the first status snapshot
+       after the reset. The node drops every word while it is in reset, other nodes' frames included, and takes the
+       first word after it as a header, so a frame cut by the release is read from its data word (a data word with bit
+       14 clear and this copy's id in bits 11:8 is executed as an access). Keep ``ring_in_valid`` low at this copy from
+       the assertion of its ``rst_ring_n`` until the third ``clk_ring`` edge after the release.
 
 No port accepts a transfer while the logic behind it is in reset: ``fe_smp_valid`` is ignored while either
 ``rst_smp_n`` or the synchronized ``rst_core_n`` holds the write side, ``fft_bin_valid`` and ``fft_out_ready`` are ignored while
 the core is in reset, and ``ring_in_valid`` is ignored while the ring node is in reset. The first transfer in the first cycle
-after a reset ends is accepted.
+after a reset ends is accepted. A reset ends at the second edge of its domain's clock after the pin rises, so a transfer at
+the third edge is accepted, and one at the first or second edge may be dropped.
 
 Ports
 -----
@@ -172,11 +181,11 @@ sample. Each symbol is exactly N samples (N = 4096 in 4K mode, 8192 in 8K mode).
 every ``clk_smp`` cycle, ``fft_out_valid`` stays high within a symbol, from its first sample to its last, whenever
 ``fft_out_ready`` is high, so the FFT receives the symbol at one sample per cycle unless it stalls the stream itself. A gap
 in the front-end's samples can let the forward catch up with the writer, and valid then drops until the next sample is
-written.
+written. A sample that the block has taken from ``fe_smp_*`` can be forwarded 150 ns later.
 
 With the correlator's peak at sample n* (see Timing search), symbol k = 0, 1, 2, and so on covers samples
 s_k = n* + 1 + L + k(N + L) to s_k + N - 1, where L is the CP length. The block starts to forward symbol k once sample
-s_k + F has been written to its buffer, and never reads a sample before it has been written. Forwarding stops after the
+s_k + F has been written to its buffer, within 200 ns of that write, and never reads a sample before it has been written. Forwarding stops after the
 symbol in progress when the sequencer returns to timing search or to idle.
 
 F is set so that a reader taking one sample per core cycle never reaches the writer before the symbol's end. It is
@@ -211,14 +220,17 @@ Bin input from the FFT
 ----------------------
 
 The FFT returns one burst of N bins per forwarded symbol, in the order that the symbols were sent. A burst is N consecutive
-cycles with ``fft_bin_valid`` high and ``fft_bin_index`` counting 0 to N - 1. Bin k is subcarrier k, with no shift. At
-least 32 core cycles must pass between the last bin of one burst and the first bin of the next, because the search decides
-what the next symbol is scored against from the end of the last one. A bin with
+cycles with ``fft_bin_valid`` high and ``fft_bin_index`` counting 0 to N - 1. Bin k is subcarrier k, with no shift. A
+burst's first bin must come 32 or more core cycles after the last bin of the one before, that is with 31 cycles or more of
+``fft_bin_valid`` low between them, because the search decides what the next symbol is scored against from the end of the
+last one. A bin with
 index 0 always starts a burst. A break (valid low, or an index that does not follow the last) ends the burst early, and the
 rest of that symbol is treated as bad. Each burst counts as one received symbol, bad or not, except that a burst that returns
 while the sequencer is idle or in timing search is ignored and not counted, since it belongs to a symbol sent before the
-restart. The received-symbol index counts from 0 after each restart. The block pairs each burst with the flags of the symbol it forwarded. A burst that arrives with no
-forwarded symbol waiting is treated as bad and sets the sticky status bit ``TAG_EMPTY``.
+restart. The received-symbol index counts from 0 after each restart. The block pairs each burst with the flags of the symbol it
+forwarded. At most four forwarded symbols can wait for their bins, so the FFT must start each symbol's burst before the
+block starts to forward the fourth symbol after it. A burst that arrives with no forwarded symbol waiting, a fifth
+symbol's burst included, is treated as bad and sets the sticky status bit ``TAG_EMPTY``, in every sequencer state.
 
 Timing search
 -------------
@@ -244,8 +256,8 @@ Symbol" reviews in Section 2.2. The sums are built from rounded terms.
      - M(n) = max(\|PI\|, \|PQ\|) + (min(\|PI\|, \|PQ\|) >> 1), compared with the energy E(n)
 
 The first search window is samples N + L to 2(N + L) - 1. In the window, sample n replaces the best b if
-M(n) E(b) > M(b) E(n), compared at full width. The first sample of the window is the first best. Ties keep the earlier sample.
-A sample with E(n) = 0 never wins, and a window in which every E is zero gives no peak, so the next window is searched. At the
+M(n) E(b) > M(b) E(n), compared at full width. The first sample of the window with E(n) > 0 is the first best. Ties keep the
+earlier sample. A sample with E(n) = 0 never wins, and a window in which every E is zero gives no peak, so the next window is searched. At the
 end of the first window with a peak, n* = b, and the sequencer moves to PLC search.
 
 After the lock the correlator keeps searching windows of N + L samples, aligned to the first. Each window's peak offset
@@ -278,12 +290,15 @@ Scores are summed per window over the eight preamble symbols, saturating at 32,7
 2. The next seven received symbols are scored against rows 2 to 8 and added. A bad symbol among them ends the attempt.
 3. After the row 8 symbol, the window with the largest sum is taken, the lowest bin first on a tie. If its sum reaches
    ``SUM_THRESH``, it is a detection: ``plc_valid`` pulses for one cycle with ``plc_bin`` = cG + o of that window,
-   ``plc_score`` = its sum and ``plc_symbol`` = the row 1 symbol's received-symbol index modulo 256.
+   ``plc_score`` = its sum and ``plc_symbol`` = the row 1 symbol's received-symbol index modulo 256. ``plc_valid`` comes
+   within N + 64 core cycles of the first bin of the row 8 symbol, here and in the lock frames.
 4. If the sum falls short (a false hit), the row 1 search resumes with the next symbol, and h0 is not stepped at the end of
    the current frame, because the false hit may have hidden the preamble.
 
-A PLC frame before detection is ``PLC_FRAME`` received symbols from the start of the search. At the end of a frame with no
-detection and no false hit, h0 steps by the number of lanes. Once h0 reaches G, every offset has been tried, and the
+A PLC frame before detection is ``PLC_FRAME`` received symbols from the start of the search. h0 steps by the number of
+lanes at the end of a frame in which no row 1 hit was taken and no attempt ended (a false hit, or a bad symbol among the
+rows 2 to 8), and only while no attempt is running. An attempt whose rows run past a frame's end therefore keeps h0 at that
+end and at the end of the next frame. Once h0 reaches G, every offset has been tried, and the
 sequencer returns to timing search.
 
 From release 1.1, this return sets the sticky status bit ``SEARCH_EXHAUSTED``. Only the end of the offsets sets it. A
@@ -292,7 +307,8 @@ reset, or a new configuration, which the core can only take while idle) leaves i
 the same core cycle as the end of the last offset's frame, it decides the next state and the bit is not set: a
 synchronized ``RUN`` low sends the sequencer to idle, a synchronized ``rst_smp_n`` restarts timing search as a sample reset,
 and a core reset resets the sequencer and drops the event. A loss of lock cannot coincide with it, since it happens only
-while tracking.
+while tracking. A ``RUN`` write or a reset that reaches the block within 150 ns of the last bin of that frame can fall on
+either side of its end.
 
 Halt on an exhausted search (from release 2.1). ``CTRL`` bit 2 ``HALT_ON_EXHAUST`` is part of the configuration: a write
 of it sets ``CFG_PENDING`` like any other configuration write, and the core takes the bit with the rest of the held set
@@ -324,27 +340,31 @@ t = 0 to 7, carry rows 1 to 8, and each frame's preamble is scored at those symb
 ``SUM_THRESH`` gives a ``plc_valid`` report and clears the miss count. A frame that falls short is a miss. A frame in which
 any of the eight preamble symbols was bad is not counted either way: it gives no report, whatever its sum, and leaves the
 miss count as it was. ``LOSS_COUNT`` consecutive misses set the sticky status bit ``LOSS_OF_LOCK`` and return the
-sequencer to timing search.
+sequencer to timing search. A PLC report or a correction not yet issued when the sequencer leaves PLC search or tracking
+may be dropped.
 
 Pilot tracking and corrections
 ------------------------------
 
-Tracking starts only after the first detection. Before it starts, the pilot history is cleared (2,048 cycles) and both loop
-filters are reset. It then takes the first received symbol with t >= 8 after the row 1 symbol of the detection, once the
-clear is done.
+Tracking starts only after the first detection. The pilot history is cleared in the 2,048 core cycles after the
+detection's ``plc_valid`` pulse, and both loop filters are reset. Tracking then takes the first received symbol with t >= 8
+after the row 1 symbol of the detection whose first bin comes after the clear. A symbol whose first bin comes within 8
+cycles of the clear's end may or may not be taken.
 
 Subcarrier k is a scattered pilot in the symbol t symbols after the row 1 symbol if
-(k - plc_bin - t ``PILOT_STEP``) mod 2^``PILOT_LOG2`` = 0. Preamble symbols (t mod ``PLC_FRAME`` < 8) carry no pilots. Each
+(k - plc_bin - t ``PILOT_STEP``) mod 2^``PILOT_LOG2`` = 0, with ``plc_bin`` and the row 1 symbol of the detection, whatever
+later lock frames report. Preamble symbols (t mod ``PLC_FRAME`` < 8) carry no pilots. Each
 pilot is quantized to 9-bit I and Q, p = sat9((x + 2^6) >>> 7), and compared with the last pilot stored for the same
 subcarrier, h. If h is valid, z = p h* (19-bit components) is added to the common sum CS, and if the previous pilot of the same
 symbol also gave a z, (rnd(z) rnd(z_prev)* + 128) >>> 8 is added to the slope sum SS, with rnd(v) = (v + 4) >>> 3. The pilot then
 replaces h. As a bad symbol's bins return, the history of each of its pilot positions is marked invalid and nothing is summed,
-so a later pilot is never compared with one two pattern periods old.
+so a later pilot is never compared with one two pattern periods old. A burst that breaks keeps the pilots before the break
+as history, marks every later pilot position of that symbol invalid, and gives no correction.
 
 After the last bin of a good symbol that gave at least one z, and after the symbol's last score has been written, a CORDIC
 takes the angles of CS and SS, two loop filters update, and the corrections are issued: ``fe_corr_phase`` and
 ``fe_corr_timing`` change and ``fe_corr_toggle`` flips in the same cycle. This happens at most once per symbol, and within
-8,256 core cycles of the symbol's first bin in 8K mode. The values stay stable until the next update, so the front-end can
+N + 64 core cycles of the symbol's first bin (8,256 in 8K mode). The values stay stable until the next update, so the front-end can
 take them through its own synchronizer on the toggle.
 
 .. list-table::
@@ -363,7 +383,7 @@ take them through its own synchronizer on the toggle.
    * - Angle
      - e = a modulo 2^16, as a 16-bit signed value
    * - Loop filter
-     - integ = sat24(integ + ((e <<< 8) >>> KI)), out = sat16((integ >>> 8) + (e >>> KP))
+     - integ = sat24(integ + ((e <<< 8) >>> KI)), out = sat16((integ >>> 8) + (e >>> KP)), with the integ just updated
    * - Outputs
      - ``fe_corr_phase`` = out of the filter on angle(CS), ``fe_corr_timing`` = out of the filter on angle(SS)
 
@@ -394,9 +414,11 @@ block answers it.
 
 The block answers a frame whose node id equals ``ring_id`` and whose response bit is 0. A write sets the register and the
 response bit. A read replaces the data word with the register value and sets the response bit. An unknown address, a write to
-a read-only register, or any access while the core is in reset, is answered with response and error set, no write, and data 0.
+a read-only register, a read of ``STICKY_CLEAR``, or any access while the core is in reset, is answered with response and error set, no write, and data 0.
 A header whose next cycle has ``ring_in_valid`` low is forwarded unchanged and is not executed. Frames to other nodes pass
-unchanged.
+unchanged. A register reads back its fields as written and 0 in every other bit. The clamps of ``CP_LEN``, ``PLC_FRAME``,
+``LOSS_COUNT`` and ``PILOT`` act on the core's copy only, so ``CP_LEN`` reads 1,044 after 1,044 was written and taken as
+1,024.
 
 .. list-table::
    :header-rows: 1
@@ -458,11 +480,13 @@ unchanged.
      - bit 0 ``CFG_PENDING``, 1 ``CFG_VALID``, 2 ``TIMING_LOCK``, 3 ``PLC_LOCK``, 4 ``TRACKING``, 5 ``OVERRUN``,
        6 ``LOSS_OF_LOCK``, 7 ``SMP_DROP``, 8 ``TAG_EMPTY``, 10:9 sequencer state (0 idle, 1 timing search, 2 PLC
        search, 3 tracking), 12 ``SEARCH_EXHAUSTED`` (from release 1.1). Bits 5 to 8 and 12 are sticky. Other bits read 0.
+       ``TIMING_LOCK`` is set while the sequencer is in PLC search or tracking, ``PLC_LOCK`` while it is tracking, and
+       ``TRACKING`` once the history clear after the detection is done.
    * - 0x21
      - ``PLC_POS``
      - ro
      -
-     - last detected ``plc_bin``
+     - ``plc_bin`` of the last ``plc_valid`` report, the lock frames' reports included
    * - 0x22
      - ``PEAK_OFFSET``
      - ro
@@ -482,8 +506,10 @@ unchanged.
 ``ID`` names the register map. The speed grade of release 3.0 keeps release 2.1's map and reads 0xAC03 too, so the chip's
 own device identifier tells the two grades apart.
 
-Status bits cross from the core through synchronizers, so ``STATUS`` follows the core a few ring cycles late. The sticky
-events, ``SEARCH_EXHAUSTED`` among them, are collected in the core between snapshots and reach the ring node together on
+Status bits cross from the core through synchronizers, so ``STATUS`` follows the core by up to 600 ns. Bits 1 to 4 each
+cross on their own, and bits 5 to 12 and the state field with the status snapshot, so one read can combine values up to
+that far apart, for example ``PLC_LOCK`` set with ``TIMING_LOCK`` clear, or state 3 with ``PLC_LOCK`` clear, in a read
+during a loss of lock. The sticky events, ``SEARCH_EXHAUSTED`` among them, are collected in the core between snapshots and reach the ring node together on
 the snapshot handshake, so an event is never lost between snapshots. A sticky event that arrives in the same ring cycle
 as a ``STICKY_CLEAR`` write of its bit stays set. The sticky bits reset with ``rst_ring_n`` only. An event still
 collected in the core when ``rst_core_n`` asserts is lost.
@@ -493,9 +519,11 @@ Configuration
 
 Registers 0x00 to 0x17, except ``RUN``, are the configuration. The core works from its own copies of them, which it takes
 only while the sequencer is idle. A write to any configuration register sets ``CFG_PENDING``. The ring node then copies the
-whole configuration into a held set and offers it to the core. The core takes the held set once it is idle and acknowledges,
-and ``CFG_PENDING`` clears unless another write came after the copy, in which case the next copy is offered. A configuration
-write during acquisition therefore shows ``CFG_PENDING`` until you clear ``RUN``.
+whole configuration into a held set and offers it to the core. An idle core takes the held set within 600 ns and
+acknowledges, and ``CFG_PENDING`` clears unless another write came after the copy, in which case the next copy is offered.
+A configuration write during acquisition therefore shows ``CFG_PENDING`` until you clear ``RUN``. A ``CTRL`` write that
+sets ``RUN`` also sends the configuration, and the core leaves idle only once it has taken it, so the acquisition starts
+with the values of that write and ``CFG_PENDING`` clears before the block leaves idle.
 
 ``RUN`` crosses on its own and is taken at any time. Setting it starts acquisition from idle, once a configuration has been
 taken since the last core reset (``CFG_VALID``). Clearing it returns the sequencer to idle from any state, and ends a

@@ -54,7 +54,7 @@ reason = "run and pending levels, and the configuration and status handshake tog
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_acq_regs.stat_cfg_valid", "u_acq_regs.stat_timing_lock", "u_acq_regs.stat_plc_lock", "u_acq_regs.stat_tracking"]
-reason = "single status bits, each a level that the ring node reads through a sync_cell"
+reason = "independent status levels, each read by the ring node through a sync_cell; the interface leaves their combination in one STATUS read free, up to 600 ns apart"
 
 [[crossing]]
 scheme = "qualified"
