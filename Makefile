@@ -237,26 +237,14 @@ views-check: views $(foreach corner,$(CORNERS_VIEWS),$(VIEWS_CHECK)/$(corner)_fl
 	python3 scripts/check_views.py --tables $(VIEWS_CHECK) --corners '$(CORNERS_VIEWS)' --libs '$(VIEWS_LIBS)' \
 	  --lef $(VIEWS_LEF) --read $(VIEWS_CHECK)/abstract.tsv --def $(RESULTS)/8_final.def
 
-# Sign-off: the flow to GDS and views from this checkout, every check of the sign-off configuration in
-# both modes, then the project's own checks of the routed block; then the same for the ECO layout of
-# release 1.1 (eco/eco.mk), the compact layout of release 2.0 (flow/compact/compact.mk), the
-# metal-only change of release 2.1 (eco/metal/metal.mk) and the 1.25 GHz speed grade of release 3.0
-# (flow/1g25/1g25.mk) (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# Sign-off of the two levels that are delivered now, each built to GDS and views, then its configuration's every
+# check in both modes and the project's own checks of the layout: release 2.2 (ofdm_acq at 909 ps, fixes/fixes.mk)
+# and release 3.1 (ofdm_acq_1g25, flow/1g25/1g25.mk). SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: finish eco compact metal-layout 1g25
+signoff: fixes 1g25
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	  || { echo "== signoff: the sign-off run failed"; failed=1; }; \
-	$(MAKE) --no-print-directory checks-final || { echo "== signoff: a check of the routed block failed"; failed=1; }; \
-	$(MAKE) --no-print-directory views-check || { echo "== signoff: a view differs from the routed block"; failed=1; }; \
-	$(MAKE) --no-print-directory -f scripts/checks.mk scan-sim four-state \
-	  SCAN_SIM_NETLIST=$(RESULTS)/8_final.v SCAN_SIM_CHAINS=$(RESULTS)/scan_chains.tsv \
-	  || { echo "== signoff: the scan shift or four-state run failed"; failed=1; }; \
-	$(MAKE) --no-print-directory eco-signoff || { echo "== signoff: the sign-off of the ECO layout failed"; failed=1; }; \
-	$(MAKE) --no-print-directory compact-signoff || { echo "== signoff: the sign-off of the compact layout failed"; failed=1; }; \
-	$(MAKE) --no-print-directory metal-signoff || { echo "== signoff: the sign-off of the metal-only change failed"; failed=1; }; \
+	$(MAKE) --no-print-directory fixes-signoff || { echo "== signoff: the sign-off of release 2.2 failed"; failed=1; }; \
 	$(MAKE) --no-print-directory 1g25-signoff || { echo "== signoff: the sign-off of the speed grade failed"; failed=1; }; \
 	test $$failed -eq 0
 
@@ -325,13 +313,12 @@ hold-classes:
 
 # checks on every landing (kept beside the constraints)
 -include ci.mk
-include eco/eco.mk
-include flow/compact/compact.mk
+include eco/src.mk
 include eco/metal/src.mk
-include eco/metal/metal.mk
-include eco/metal/layout.mk
+include fixes/src.mk
 include grade/src.mk
 include flow/1g25/1g25.mk
+include fixes/fixes.mk
 
 # Tags of each release from the README's release table (rows "| 1.0 | 2b4b28c | ..."), since a clone holds no tags
 .PHONY: release-tags

@@ -1,7 +1,7 @@
 include = "signoff/ofdm_acq_1g25.limits.toml"
 design = "grade/design.json"
 
-# The 1.25 GHz speed grade (release 3.0), laid out again in release 2.0's outline; -D results=FOLDER judges another build of it
+# The 1.25 GHz speed grade (release 3.1), laid out again in release 2.0's outline; -D results=FOLDER judges another build of it
 [vars]
 results = "build/ofdm_acq_1g25"
 
@@ -96,7 +96,8 @@ sources.VSS = [
 # 26 runs come two of the grade's own: backlog_lock, the workload case with a backlog in the sample FIFO, written one
 # sample every five core cycles, while the correlator's metric rises to the lock at the model's n* (its write issue
 # monitor is in ofdm_acq_probes.sv); and the workload at release 2.1's 909 ps on the grade's RTL, through the
-# bench's own +core_period_ns, which wins over the +period_ns that the sign-off adds last to every run.
+# bench's own +core_period_ns, which wins over the +period_ns that the sign-off adds last to every run. Last come the
+# six runs of release 2.2's mends, which release 3.1 carries.
 [[extra_bench]]
 top = "ofdm_acq_tb"
 files = ["build/grade_src/tb/ofdm_acq_tb.sv", "build/grade_src/tb/ofdm_acq_probes.sv"]
@@ -107,7 +108,8 @@ plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit", "+test=bad_preamble_
             "+test=plc_search_rst_core", "+test=halt", "+test=halt_rst_core", "+test=halt_rst_core_idle",
             "+test=last_frame_run_low", "+test=last_frame_run_low_halt", "+test=last_frame_rst_smp",
             "+test=last_frame_rst_smp_halt", "+test=last_frame_rst_core", "+test=last_frame_rst_core_halt",
-            "+test=backlog_lock", "+test=workload +core_period_ns=0.909"]
+            "+test=backlog_lock", "+test=workload +core_period_ns=0.909", "+test=fwd_run_low", "+test=fwd_loss_restart",
+            "+test=lock_first_sample", "+test=pilot_full_scale", "+test=pilot_break", "+test=corr_rst_core"]
 
 # Faults of release 2.1, planted in the grade's patched RTL of build/grade_src (grade/faults/, the same changes as
 # eco/metal/faults/, which patch build/metal_src) and caught by the grade's main bench at 800 ps. The copies lack

@@ -1,11 +1,20 @@
-# Speed grade of 1.25 GHz (release 3.0)
+# Speed grade of 1.25 GHz (release 3.1), in release 2.0's outline and pins. Release 2.2 runs the same flow at 909 ps
+# through fixes/fixes.mk, which sets the name, label, title, RTL copy and constraints below.
 
-GRADE_NAME := $(DESIGN)_1g25
+GRADE_NAME ?= $(DESIGN)_1g25
+GRADE_LABEL ?= 1g25
+GRADE_TITLE ?= speed grade layout
+GRADE_LEVEL_SRC ?= $(GRADE_SRC)
+GRADE_LEVEL_RTL_FILES = $(addprefix $(GRADE_LEVEL_SRC)/,$(RTL_FILES))
 GRADE_RESULTS ?= build/$(GRADE_NAME)
 GRADE_LOGS := $(GRADE_RESULTS)/logs
 GRADE_HASHES := $(GRADE_RESULTS)/hashes
 GRADE_FLOW := flow/1g25
-GRADE_SDC := constraints/$(GRADE_NAME)_func.sdc
+COMPACT_NAME := $(DESIGN)_compact
+COMPACT_FLOW := flow/compact
+COMPACT_HOLD_MARGIN ?= 5.0
+COMPACT_HOLD_MARGIN_ECO ?= 10.0
+GRADE_SDC ?= constraints/$(DESIGN)_1g25_func.sdc
 GRADE_SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 # grade's own tech copies
@@ -43,13 +52,13 @@ $(GRADE_MEMORY_LIB_FAST): $(MEMORY_LIB_FAST)
 # synthesize the grade's RTL at 800 ps
 GRADE_SYNTH_STAGES ?= $(abspath $(GRADE_RESULTS))/synth_stages
 
-$(GRADE_HASHES)/synth: $(GRADE_RTL_FILES) $(GRADE_SDC) tools/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/metrics.tcl \
+$(GRADE_HASHES)/synth: $(GRADE_LEVEL_RTL_FILES) $(GRADE_SDC) tools/synth.tcl flow/synth_report.tcl flow/setup.tcl flow/metrics.tcl \
                        $(LIBS_SYNTH) FORCE
 	$(call update_hash,$(LANES) $(DONT_USE))
 
 $(GRADE_RESULTS)/1_synth.v: $(GRADE_HASHES)/synth | $(GRADE_TECH_LEF) $(GRADE_MEMORY_LIB_FAST)
 	@rm -rf $(GRADE_SYNTH_STAGES)
-	$(call run_stage,g1_synth,env DONT_USE='$(DONT_USE)' RTL_FILES='$(GRADE_RTL_FILES)' SDC=$(GRADE_SDC) SYNTH_NETLIST=$@ \
+	$(call run_stage,g1_synth,env DONT_USE='$(DONT_USE)' RTL_FILES='$(GRADE_LEVEL_RTL_FILES)' SDC=$(GRADE_SDC) SYNTH_NETLIST=$@ \
 	  SYNTH_STAGES=$(GRADE_SYNTH_STAGES) SYNTH_REPORT=$(GRADE_RESULTS)/synth_cells.txt $(SYNTH))
 	$(call pnr_stage_env,g1_synth_report,$(GRADE_BASE_ENV),flow/synth_report.tcl)
 
@@ -114,7 +123,7 @@ GRADE_VIEWS_LIBS := $(foreach corner,$(CORNERS_VIEWS),$(GRADE_RESULTS)/views/$(G
 GRADE_VIEWS_LEF := $(GRADE_RESULTS)/views/$(GRADE_NAME).lef
 
 # Set this to the layout's run in runs/1g25_flow.rst before make 1g25-views-update, since the committed views name it.
-GRADE_VIEWS_LAYOUT := run g6
+GRADE_VIEWS_LAYOUT ?= run g6
 
 $(GRADE_VIEWS_SDC): $(GRADE_SDC)
 	@mkdir -p $(@D)
@@ -127,13 +136,13 @@ $(GRADE_RESULTS)/8_final_%.lib $(GRADE_RESULTS)/8_final_%.spef: $(GRADE_RESULTS)
 
 $(GRADE_RESULTS)/views/$(GRADE_NAME)_%.lib: $(GRADE_RESULTS)/8_final_%.lib
 	@mkdir -p $(@D)
-	{ echo '/* Written by make 1g25-views from the speed grade layout of $(GRADE_VIEWS_LAYOUT), $* corner */'; \
+	{ echo '/* Written by make 1g25-views from the $(GRADE_TITLE) of $(GRADE_VIEWS_LAYOUT), $* corner */'; \
 	  sed '1{/generated-by:/d}' $<; } > $@
 
 $(GRADE_VIEWS_LEF): $(GRADE_RESULTS)/8_final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
 	$(call pnr_stage_env,g9_abstract,$(GRADE_BASE_ENV) ABSTRACT_LEF=$@.written,flow/abstract.tcl)
-	{ echo '# Written by make 1g25-views from the speed grade layout of $(GRADE_VIEWS_LAYOUT)'; \
+	{ echo '# Written by make 1g25-views from the $(GRADE_TITLE) of $(GRADE_VIEWS_LAYOUT)'; \
 	  sed '1{/generated-by:/d}' $@.written; } > $@
 	@rm -f $@.written
 
@@ -197,13 +206,13 @@ GRADE_SIGNOFF_OUT ?= build/signoff/$(GRADE_NAME)
 	$(MAKE) --no-print-directory 1g25-views-check || { echo "== 1g25-signoff: a view differs from the layout"; failed=1; }; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk scan-sim four-state \
 	  SCAN_SIM_NETLIST=$(GRADE_RESULTS)/8_final.v SCAN_SIM_CHAINS=$(GRADE_RESULTS)/scan_chains_ordered.tsv \
-	  SCAN_SIM_OUT=build/scan_sim/1g25 FOUR_STATE_RTL=$(GRADE_SRC)/rtl FOUR_STATE_TB=$(GRADE_SRC)/tb \
-	  FOUR_STATE_OUT=build/four_state/1g25 \
+	  SCAN_SIM_OUT=build/scan_sim/$(GRADE_LABEL) FOUR_STATE_RTL=$(GRADE_LEVEL_SRC)/rtl \
+	  FOUR_STATE_TB=$(GRADE_LEVEL_SRC)/tb FOUR_STATE_OUT=build/four_state/$(GRADE_LABEL) \
 	  || { echo "== 1g25-signoff: the scan shift or four-state run failed"; failed=1; }; \
 	test $$failed -eq 0
 
 # CI through global placement
-GRADE_EARLY_OUT ?= build/signoff_early_1g25
+GRADE_EARLY_OUT ?= build/signoff_early_$(GRADE_LABEL)
 
 1g25-ci-flow: $(GRADE_RESULTS)/3_1_gpl.def
 	signoff run signoff/$(GRADE_NAME).toml --early $(GRADE_RESULTS)/3_1_gpl.def --out $(GRADE_EARLY_OUT) -j $(THREADS)
@@ -222,14 +231,14 @@ GRADE_IR_OUT ?= $(GRADE_SIGNOFF_OUT)
 1g25-pictures: $(GRADE_RESULTS)/3_place.def $(GRADE_RESULTS)/8_final.def $(GRADE_RESULTS)/5_groute.guide
 	$(MAKE) --no-print-directory 1g25-picture STAGE=3_place
 	$(MAKE) --no-print-directory 1g25-picture STAGE=8_final
-	convert $(GRADE_RESULTS)/3_place.png -resize 1200x -colors 256 runs/1g25_placed.png
-	convert $(GRADE_RESULTS)/8_final.png -resize 1200x -colors 256 runs/1g25_routed.png
+	convert $(GRADE_RESULTS)/3_place.png -resize 1200x -colors 256 runs/$(GRADE_LABEL)_placed.png
+	convert $(GRADE_RESULTS)/8_final.png -resize 1200x -colors 256 runs/$(GRADE_LABEL)_routed.png
 	python3 scripts/layout_maps.py --def $(GRADE_RESULTS)/5_groute.def --guide $(GRADE_RESULTS)/5_groute.guide \
-	  --scale 2.0 --out runs/1g25_congestion.png
+	  --scale 2.0 --out runs/$(GRADE_LABEL)_congestion.png
 	python3 scripts/layout_maps.py --def $(GRADE_RESULTS)/8_final.def --voltage $(GRADE_IR_OUT)/ir/VDD.voltage.csv \
-	  --supply 0.7 --scale 2.0 --out runs/1g25_ir_vdd.png
+	  --supply 0.7 --scale 2.0 --out runs/$(GRADE_LABEL)_ir_vdd.png
 	python3 scripts/layout_maps.py --def $(GRADE_RESULTS)/8_final.def --voltage $(GRADE_IR_OUT)/ir/VSS.voltage.csv \
-	  --scale 2.0 --out runs/1g25_ir_vss.png
+	  --scale 2.0 --out runs/$(GRADE_LABEL)_ir_vss.png
 
 # critical paths, one session a corner and mode
 1g25-paths: $(GRADE_RESULTS)/8_final.odb $(GRADE_RESULTS)/8_final.spef
@@ -255,8 +264,8 @@ GRADE_IR_OUT ?= $(GRADE_SIGNOFF_OUT)
 
 # spare table for runs/
 1g25-spare-table: $(GRADE_RESULTS)/spare_cells.tsv
-	{ echo '# Written by make 1g25-spare-table from the speed grade floorplan ($(GRADE_VIEWS_LAYOUT)), flow/1g25/floorplan.tcl'; \
-	  cat $<; } > runs/1g25_spare_cells.tsv
+	{ echo '# Written by make 1g25-spare-table from the floorplan of the $(GRADE_TITLE) ($(GRADE_VIEWS_LAYOUT)), flow/1g25/floorplan.tcl'; \
+	  cat $<; } > runs/$(GRADE_LABEL)_spare_cells.tsv
 
 # trial of release 2.1's RTL at 800 ps
 GRADE_TRIAL_RESULTS ?= $(GRADE_RESULTS)_trial
@@ -279,12 +288,12 @@ $(GRADE_TRIAL_MEMORY_LIB_FAST): $(MEMORY_LIB_FAST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(GRADE_TRIAL_HASHES)/synth: $(METAL_RTL_FILES) $(GRADE_SDC) tools/synth.tcl $(LIBS_SYNTH) FORCE
+$(GRADE_TRIAL_HASHES)/synth: $(addprefix $(METAL_SRC)/,$(RTL_FILES)) $(GRADE_SDC) tools/synth.tcl $(LIBS_SYNTH) FORCE
 	$(call update_hash,$(LANES) $(DONT_USE))
 
 $(GRADE_TRIAL_RESULTS)/1_synth.v: $(GRADE_TRIAL_HASHES)/synth | $(GRADE_TRIAL_TECH_LEF) $(GRADE_TRIAL_MEMORY_LIB_FAST)
 	@rm -rf $(abspath $(GRADE_TRIAL_RESULTS))/synth_stages
-	$(call run_stage,t1_synth,env DONT_USE='$(DONT_USE)' RTL_FILES='$(METAL_RTL_FILES)' SDC=$(GRADE_SDC) SYNTH_NETLIST=$@ \
+	$(call run_stage,t1_synth,env DONT_USE='$(DONT_USE)' RTL_FILES='$(addprefix $(METAL_SRC)/,$(RTL_FILES))' SDC=$(GRADE_SDC) SYNTH_NETLIST=$@ \
 	  SYNTH_STAGES=$(abspath $(GRADE_TRIAL_RESULTS))/synth_stages SYNTH_REPORT=$(GRADE_TRIAL_RESULTS)/synth_cells.txt $(SYNTH))
 
 $(GRADE_TRIAL_HASHES)/floorplan: $(GRADE_TRIAL_RESULTS)/1_synth.v $(GRADE_SDC) $(wildcard $(COMPACT_FLOW)/*.tcl) \
@@ -333,4 +342,4 @@ runs/1g25_trial_families.tsv: $(GRADE_TRIAL_RESULTS)/families_3_1_gpl.tsv $(GRAD
 1g25-equiv: LOGS = $(GRADE_LOGS)
 1g25-equiv: $(GRADE_RESULTS)/3_1_gpl_equiv.v
 	$(call run_stage,g_equiv,$(MAKE) --no-print-directory -f tools/equiv.mk -f tools/tools.mk RESULTS=$(GRADE_RESULTS) \
-	  SYNTH_STAGES=$(GRADE_SYNTH_STAGES) RTL_FILES='$(GRADE_RTL_FILES)' LIBS_SLOW='$(LIBS_SLOW)' check)
+	  SYNTH_STAGES=$(GRADE_SYNTH_STAGES) RTL_FILES='$(GRADE_LEVEL_RTL_FILES)' LIBS_SLOW='$(LIBS_SLOW)' check)

@@ -7,7 +7,8 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] c
 # the grade adds flops on each of the other clocks to the clusters where their logic lies. Release 2.0's placement
 # and a trial of this floorplan put u_ring_node's cells around (116, 15) and (129, 17) um, in the dense lines at
 # x = 112 to 136 um, and u_smp_fifo's writer at the west pins, with its storage in the first channel from y = 130
-# to 186 um.
+# to 186 um. Release 2.2's netlist at 909 ps puts the FIFO's centre at y = 127 um and the grade's at y = 153 um, so
+# the west cluster nearest y = 140 um takes four of the six clk_smp flops and the next one two.
 
 # pick the clusters
 set ring_clusters {}
@@ -18,16 +19,18 @@ for {set index 0} {$index < [llength $centres]} {incr index} {
   if {[lsearch -exact $dense_spares [list $x $y]] >= 0 && $x >= 110.0 && $x <= 140.0} {
     lappend ring_clusters $index
   }
-  if {abs($x - $west_x) < 1e-6 && $y >= 120.0} {
-    lappend smp_clusters $index
+  if {abs($x - $west_x) < 1e-6 && $y >= 90.0} {
+    lappend smp_clusters [list [expr {abs($y - 140.0)}] $index]
   }
 }
-set extra_flops [list ring clk_ring $ring_clusters 2 smp clk_smp $smp_clusters 3]
+set smp_clusters [lmap entry [lrange [lsort -real -index 0 $smp_clusters] 0 1] {lindex $entry 1}]
+set ring_counts [lrepeat [llength $ring_clusters] 2]
+set extra_flops [list ring clk_ring $ring_clusters $ring_counts smp clk_smp $smp_clusters {4 2}]
 
 # add the flops
-foreach {kind port clusters count} $extra_flops {
+foreach {kind port clusters counts} $extra_flops {
   set clock_net [[$block findBTerm $port] getNet]
-  foreach index $clusters {
+  foreach index $clusters count $counts {
     lassign [lindex $centres $index] centre_x centre_y
     set low [$block findNet spare_${index}_low]
 
@@ -52,7 +55,7 @@ foreach {kind port clusters count} $extra_flops {
     }
     $low setDoNotTouch 1
   }
-  puts [format "floorplan: %d spare flops on %s in clusters %s" [expr {$count * [llength $clusters]}] $port [join $clusters {, }]]
+  puts [format "floorplan: %d spare flops on %s in clusters %s" [tcl::mathop::+ {*}$counts] $port [join $clusters {, }]]
 }
 puts [format "floorplan: %d spare cells in %d clusters" $spare_cells $cluster]
 
