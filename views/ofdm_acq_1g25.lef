@@ -1,4 +1,4 @@
-# Written by make 1g25-views from the speed grade layout of run g6
+# Written by make 1g25-views from the speed grade layout of run g8
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

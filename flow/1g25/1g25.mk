@@ -123,7 +123,7 @@ GRADE_VIEWS_LIBS := $(foreach corner,$(CORNERS_VIEWS),$(GRADE_RESULTS)/views/$(G
 GRADE_VIEWS_LEF := $(GRADE_RESULTS)/views/$(GRADE_NAME).lef
 
 # Set this to the layout's run in runs/1g25_flow.rst before make 1g25-views-update, since the committed views name it.
-GRADE_VIEWS_LAYOUT ?= run g6
+GRADE_VIEWS_LAYOUT ?= run g8
 
 $(GRADE_VIEWS_SDC): $(GRADE_SDC)
 	@mkdir -p $(@D)
@@ -136,13 +136,13 @@ $(GRADE_RESULTS)/8_final_%.lib $(GRADE_RESULTS)/8_final_%.spef: $(GRADE_RESULTS)
 
 $(GRADE_RESULTS)/views/$(GRADE_NAME)_%.lib: $(GRADE_RESULTS)/8_final_%.lib
 	@mkdir -p $(@D)
-	{ echo '/* Written by make 1g25-views from the $(GRADE_TITLE) of $(GRADE_VIEWS_LAYOUT), $* corner */'; \
+	{ echo '/* Written by make $(GRADE_LABEL)-views from the $(GRADE_TITLE) of $(GRADE_VIEWS_LAYOUT), $* corner */'; \
 	  sed '1{/generated-by:/d}' $<; } > $@
 
 $(GRADE_VIEWS_LEF): $(GRADE_RESULTS)/8_final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
 	$(call pnr_stage_env,g9_abstract,$(GRADE_BASE_ENV) ABSTRACT_LEF=$@.written,flow/abstract.tcl)
-	{ echo '# Written by make 1g25-views from the $(GRADE_TITLE) of $(GRADE_VIEWS_LAYOUT)'; \
+	{ echo '# Written by make $(GRADE_LABEL)-views from the $(GRADE_TITLE) of $(GRADE_VIEWS_LAYOUT)'; \
 	  sed '1{/generated-by:/d}' $@.written; } > $@
 	@rm -f $@.written
 
@@ -264,7 +264,7 @@ GRADE_IR_OUT ?= $(GRADE_SIGNOFF_OUT)
 
 # spare table for runs/
 1g25-spare-table: $(GRADE_RESULTS)/spare_cells.tsv
-	{ echo '# Written by make 1g25-spare-table from the floorplan of the $(GRADE_TITLE) ($(GRADE_VIEWS_LAYOUT)), flow/1g25/floorplan.tcl'; \
+	{ echo '# Written by make $(GRADE_LABEL)-spare-table from the floorplan of the $(GRADE_TITLE) ($(GRADE_VIEWS_LAYOUT)), flow/1g25/floorplan.tcl'; \
 	  cat $<; } > runs/$(GRADE_LABEL)_spare_cells.tsv
 
 # trial of release 2.1's RTL at 800 ps
