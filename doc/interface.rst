@@ -51,7 +51,8 @@ released through the domain's two-flop reset synchronizer. A reset of one domain
        ring node then marks the whole configuration pending and sends it again, the core takes it, and a ``RUN`` that is
        still set starts acquisition without any register being written again. After power-up, with all three resets,
        ``CFG_VALID`` reads 0 until the first configuration write has been taken. ``PLC_POS`` and ``PEAK_OFFSET`` are set
-       to 0. The FFT channel that serves this block must be reset with ``rst_core_n``. It drops partial input and pending
+       to 0. ``fe_corr_timing``, ``fe_corr_phase`` and ``fe_corr_toggle`` keep their values (from release 2.2). The FFT
+       channel that serves this block must be reset with ``rst_core_n``. It drops partial input and pending
        bins and starts again at the next ``fft_out_sop``.
    * - ``rst_ring_n``
      - The ring node and its registers return to their reset values, ``CFG_PENDING`` clears and the core side of the
@@ -67,6 +68,10 @@ No port accepts a transfer while the logic behind it is in reset: ``fe_smp_valid
 the core is in reset, and ``ring_in_valid`` is ignored while the ring node is in reset. The first transfer in the first cycle
 after a reset ends is accepted. A reset ends at the second edge of its domain's clock after the pin rises, so a transfer at
 the third edge is accepted, and one at the first or second edge may be dropped.
+
+The corrections ``fe_corr_timing``, ``fe_corr_phase`` and ``fe_corr_toggle`` keep their values through a reset of one
+or two domains. They are set to 0 only when ``rst_core_n``, ``rst_smp_n`` and ``rst_ring_n`` are all low across a
+``clk_core`` edge, as at power-up (from release 2.2).
 
 Ports
 -----
@@ -168,8 +173,11 @@ cycles. The samples pass a 16-entry asynchronous FIFO. The core reads at most on
 on average at 909 ps and one in 6.10 at 800 ps, so the FIFO never fills in operation. If it does fill, the sample is dropped and the sticky status bit
 ``SMP_DROP`` is set.
 
-While the sequencer is idle, the core reads samples from the FIFO and drops them. After a restart, sample index n = 0 is the
-first sample that the core reads once the sequencer is in timing search. A restart is any reset, any return to timing search,
+While the sequencer is idle and no symbol is being forwarded, the core reads samples from the FIFO and drops them. While a
+symbol is being forwarded, every sample that the core reads is written to the buffer for that symbol, whatever the
+sequencer state. After a restart, sample index n = 0 is the first sample that the core reads once the sequencer is in
+timing search. If the FFT size was changed while a symbol of the old size was still being forwarded, n = 0 is the first
+sample read after that symbol has been read out. A restart is any reset, any return to timing search,
 and any change of FFT size or CP length taken from the configuration.
 
 Symbol output to the FFT
@@ -183,10 +191,15 @@ every ``clk_smp`` cycle, ``fft_out_valid`` stays high within a symbol, from its 
 in the front-end's samples can let the forward catch up with the writer, and valid then drops until the next sample is
 written. A sample that the block has taken from ``fe_smp_*`` can be forwarded 150 ns later.
 
-With the correlator's peak at sample n* (see Timing search), symbol k = 0, 1, 2, and so on covers samples
-s_k = n* + 1 + L + k(N + L) to s_k + N - 1, where L is the CP length. The block starts to forward symbol k once sample
+With the correlator's peak at sample n* (see Timing search) in the window that starts at sample w, symbol 0 starts at
+s_0 = n* + 1 + L if n* >= w + 8. A peak in the first 8 samples of its window leaves symbol 0 too little time to be read
+before the writer reaches it, so then s_0 = n* + 1 + L + (N + L) (from release 2.2). Symbol k = 0, 1, 2, and so on covers
+samples s_k = s_0 + k(N + L) to s_k + N - 1, where L is the CP length, and symbol numbers count from the first forwarded
+symbol. The block starts to forward symbol k once sample
 s_k + F has been written to its buffer, within 200 ns of that write, and never reads a sample before it has been written. Forwarding stops after the
-symbol in progress when the sequencer returns to timing search or to idle.
+symbol in progress when the sequencer returns to timing search or to idle (``RUN`` cleared, a ring reset, a halt). That
+symbol goes out at full length with its own samples, at one per cycle while the front-end sends every cycle, and after a
+return to timing search it is marked bad. Only ``rst_smp_n`` finishes a symbol from the buffer, since its samples stop.
 
 F is set so that a reader taking one sample per core cycle never reaches the writer before the symbol's end. It is
 N - N x (core period / sample period) + 16, rounded up, for the grade's core clock.
@@ -199,22 +212,25 @@ N - N x (core period / sample period) + 16, rounded up, for the grade's core clo
      - F in 8K mode
      - F in 4K mode
      - Stall tolerated before overrun (8K)
-   * - 1.0 to 2.1
+   * - 1.0 to 2.2
      - 909 ps
      - 6,683
      - 3,350
      - 1,509 samples (7.4 us)
-   * - 3.0 (``ofdm_acq_1g25``)
+   * - 3.0 and 3.1 (``ofdm_acq_1g25``)
      - 800 ps
      - 6,866
      - 3,441
      - 1,326 samples (6.5 us)
 
-A later start is safe at any slower core clock, so the speed grade's F also serves a part whose core runs at 909 ps.
+A later start is safe at any slower core clock, so the speed grade's F also serves a part whose core runs at 909 ps. The
+stall tolerance is that of a symbol that starts at s_k + F. Symbol 0 starts as soon as the lock is taken, with more of it
+written, and tolerates a shorter stall, as little as a few samples when the peak lies just past the first 8 samples of its
+window.
 
 If ``fft_out_ready`` stays low so long that the writer reaches a sample of the current symbol that has not been read, the
 symbol still goes out at full length, the overwritten samples go out as they are then read, the symbol is marked bad and the
-sticky status bit ``OVERRUN`` is set. The FFT must return the bins of every symbol, bad or not.
+sticky status bit ``OVERRUN`` is set. With ``fft_out_ready`` high, no symbol is overrun, symbol 0 included. The FFT must return the bins of every symbol, bad or not.
 
 Bin input from the FFT
 ----------------------
@@ -359,7 +375,8 @@ subcarrier, h. If h is valid, z = p h* (19-bit components) is added to the commo
 symbol also gave a z, (rnd(z) rnd(z_prev)* + 128) >>> 8 is added to the slope sum SS, with rnd(v) = (v + 4) >>> 3. The pilot then
 replaces h. As a bad symbol's bins return, the history of each of its pilot positions is marked invalid and nothing is summed,
 so a later pilot is never compared with one two pattern periods old. A burst that breaks keeps the pilots before the break
-as history, marks every later pilot position of that symbol invalid, and gives no correction.
+as history, marks every later pilot position of that symbol invalid, whatever the gap to the next burst, and gives no
+correction. CS and SS never wrap, since a symbol carries at most 1,024 pilots: \|CS\| <= 2^27 and \|SS\| < 2^30.
 
 After the last bin of a good symbol that gave at least one z, and after the symbol's last score has been written, a CORDIC
 takes the angles of CS and SS, two loop filters update, and the corrections are issued: ``fe_corr_phase`` and
@@ -373,8 +390,8 @@ take them through its own synchronizer on the toggle.
    * - Step
      - Definition
    * - CORDIC input
-     - (x, y) = CS or SS, 28-bit signed, shifted right arithmetically by the smallest s in 0 to 10 that makes both fit in
-       18-bit signed
+     - (x, y) = CS (29-bit signed) or SS (31-bit signed), shifted right arithmetically by the smallest s in 0 to 13 that
+       makes both fit in 18-bit signed (28-bit signed and s in 0 to 10 before release 2.2)
    * - Quadrant
      - if x < 0: x, y = -x, -y and a = 32768, else a = 0 (angle unit 2^16 per turn)
    * - Iterations
@@ -501,10 +518,10 @@ unchanged. A register reads back its fields as written and 0 in every other bit.
      - ``ID``
      - ro
      - 0xAC03
-     - 0xAC03 from release 2.1 (release 3.0 too), 0xAC02 in releases 1.1 and 2.0, 0xAC01 in release 1.0
+     - 0xAC03 from release 2.1 (releases 2.2, 3.0 and 3.1 too), 0xAC02 in releases 1.1 and 2.0, 0xAC01 in release 1.0
 
-``ID`` names the register map. The speed grade of release 3.0 keeps release 2.1's map and reads 0xAC03 too, so the chip's
-own device identifier tells the two grades apart.
+``ID`` names the register map. Releases 2.2 and 3.1 mend faults without a change of the map, and the speed grade keeps
+release 2.1's map, so all read 0xAC03 and the chip's own device identifier tells the grades and releases apart.
 
 Status bits cross from the core through synchronizers, so ``STATUS`` follows the core by up to 600 ns. Bits 1 to 4 each
 cross on their own, and bits 5 to 12 and the state field with the status snapshot, so one read can combine values up to

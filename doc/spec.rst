@@ -458,8 +458,8 @@ polarity. The changed nets are routed on M2 to M4 in a session where every other
 free track from the held wires, and the new wiring is spliced back into release 2.0's DEF. Only M1 to M4 and V1 to V3
 change. The run record of release 2.1 (``runs/metal_release_2_1.rst``) gives the mapping, timing and masks.
 
-Speed grade (release 3.0)
--------------------------
+Speed grade (releases 3.0 and 3.1)
+----------------------------------
 
 Release 3.0 is the level ``ofdm_acq_1g25``: release 2.1's function with ``clk_core`` at 800 ps (1.25 GHz), laid out again
 in release 2.0's outline of 299.865 x 199.910 um with release 2.0's pins, so that the chip's slot and its wiring take
@@ -567,6 +567,45 @@ location after the first global placement: 0 to 13 on ``clk_core``, 14 on ``clk_
 follows from the flops: about 10,800 on ``clk_core`` at eight lanes need at least 11 chains under the limit of 1,000 flops,
 and 14 leave room for growth at about 780 each. None ends on a synchronizer's first stage. ASAP7's scan flops have only an inverted output, so the flow
 records each chain's polarity.
+
+Mended RTL (releases 2.2 and 3.1)
+---------------------------------
+
+Releases 2.2 and 3.1 mend five faults of releases 2.1 and 3.0 with one patch layer (``fixes/``), applied after release
+2.1's patches and, in the speed grade, before the grade's own. The register map and ``ID`` stay as they were, and no
+cycle is added to a symbol (``symbol_cycles`` 8,242).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Change
+   * - ``smp_buffer`` writer
+     - Accepts samples while the reader is active, whatever the sequencer state. A restart while a symbol is forwarded
+       keeps the write address, the queue and the writes in flight, and a per-sample flag keeps the samples of the
+       old symbol out of the correlator and the committed count. A base register holds the buffer address of the new
+       search's sample 0, and each start address is the forward index plus that base. The flush that read unwritten
+       addresses is left to the sample reset alone.
+   * - ``cp_corr``
+     - A flag marks a candidate in the first 8 samples of its window and follows it to the best. With the flag set, the
+       lock index handed to the sequencer is n* + (N + L). The first read of s_0 comes 27 to 30 core cycles after the
+       commit of the window's last sample, and the writer, at one write every five cycles, overwrites s_0 at the
+       earliest 5(d + 2) - 1 cycles after it, so d >= 5 would do and 8 keeps four samples in hand.
+   * - ``pilot_track``, ``cordic``
+     - Common sums of 29 bits and slope sums of 31 bits, sized for 1,024 pilots of \|p\| <= 256. The CORDIC's input
+       shift (0 to 13) is picked one cycle ahead from the sums, off the CORDIC's input path. A table of 128 break
+       records, one per pilot class (the class is the pilot offset under the ``PILOT_LOG2`` mask), holds the first
+       pilot position past the break of the last symbol of that class, or none. A request at or past that position
+       forms no z. A tracked symbol that ends whole sets its record to none, and the halt sets every record to none.
+       The table replaces the sweep that the next burst's first bin cut short.
+   * - ``pilot_track`` port flops
+     - The corrections and their toggle are reset only when the core, sample and ring resets are all high in the same
+       ``clk_core`` cycle, as at power-up.
+
+The break table is 1,408 flops, about 6,000 cells with its read and write logic, and it takes the synthesized netlist
+from 49,132 to 55,350 cells (release 2.2, 909 ps). Release 2.2 is laid out by the speed grade's flow at 909 ps in release
+2.0's outline and pins (``make fixes``), and release 3.1 by the same flow at 800 ps (``make 1g25``).
 
 Hierarchy
 ---------
