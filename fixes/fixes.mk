@@ -5,7 +5,7 @@
 FIXES_NAME := $(DESIGN)_fixes
 
 # Set this to the layout's run in runs/fixes.rst before make fixes-views-update, since the committed views name it.
-FIXES_LAYOUT ?= run f2
+FIXES_LAYOUT ?= run f3
 
 FIXES_SETTINGS = GRADE_NAME=$(FIXES_NAME) GRADE_LABEL=fixes GRADE_TITLE='release 2.2 layout' \
   GRADE_LEVEL_SRC=$(FIXES_SRC) GRADE_SDC=$(SDC_FUNC) GRADE_VIEWS_LAYOUT='$(FIXES_LAYOUT)'

@@ -1,4 +1,4 @@
-# Written by make fixes-views from the release 2.2 layout of run f2
+# Written by make fixes-views from the release 2.2 layout of run f3
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -13,8 +13,16 @@ set members [ready_registers]
 set clock_iterms [lmap inst $members { [$block findInst [get_full_name $inst]] findITerm CLK }]
 set ready_lag 4.0
 
+# The sign-off bounds clock slew at 60 ps at the typical corner. The slow corner reads about 18% more, so the
+# buffer keeps the slew at these registers at or under 65 ps on the trial routes at the slow corner.
+set ready_slew 65.0
+
 proc group_arrivals {members} {
   lmap inst $members { clock_arrival $inst }
+}
+
+proc group_slew {members} {
+  tcl::mathfunc::max {*}[lmap inst $members { get_property [get_pins -of_objects $inst -filter "lib_pin_name == CLK"] slew_max }]
 }
 
 proc core_mean {} {
@@ -65,14 +73,26 @@ set buffer [net_driver $ready_net]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route
 estimate_parasitics -global_routing
+# Release 2.2's registers at 909 ps found no size with both, and its east input has over 100 ps in hand, so
+# where no size keeps the lag, the size with the latest first arrival among those within the slew bound is taken.
 set best_master ""
 set best_arrival 0.0
+set late_master ""
+set late_first 0.0
 foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
   set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
   $buffer swapMaster $master
   estimate_parasitics -global_routing
+  if {[group_slew $members] > $ready_slew} {
+    continue
+  }
   set arrivals [group_arrivals $members]
-  if {[tcl::mathfunc::min {*}$arrivals] < [core_mean] + $ready_lag} {
+  set first [expr {[tcl::mathfunc::min {*}$arrivals] - [core_mean]}]
+  if {$late_master eq "" || $first > $late_first} {
+    set late_master $master
+    set late_first $first
+  }
+  if {$first < $ready_lag} {
     continue
   }
   if {$best_master eq "" || [mean $arrivals] < $best_arrival} {
@@ -80,9 +100,14 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
     set best_arrival [mean $arrivals]
   }
 }
+if {$best_master eq "" && $late_master eq ""} {
+  error [format "post_tree: no buffer size on %s keeps the clock slew of ready's registers at %.1f ps or under" \
+    [$parent getName] $ready_slew]
+}
 if {$best_master eq ""} {
-  error [format "post_tree: no buffer size on %s clocks ready's registers %.1f ps or more after the clk_core mean" \
-    [$parent getName] $ready_lag]
+  puts [format "post_tree: no buffer size within %.1f ps of slew clocks ready's registers %.1f ps after the mean, %s keeps them %+.1f ps" \
+    $ready_slew $ready_lag [$late_master getName] $late_first]
+  set best_master $late_master
 }
 $buffer swapMaster $best_master
 set routed_mean [core_mean]
@@ -90,9 +115,12 @@ set routed [group_arrivals $members]
 estimate_parasitics -placement
 set placed_mean [core_mean]
 set placed [group_arrivals $members]
-puts [format "post_tree: on %s %s beside %s, %+.1f to %+.1f ps from the mean on the trial routes, %+.1f to %+.1f ps on placement estimates" \
+estimate_parasitics -global_routing
+set routed_slew [group_slew $members]
+estimate_parasitics -placement
+puts [format "post_tree: on %s %s beside %s, %+.1f to %+.1f ps from the mean and %.1f ps of clock slew on the trial routes, %+.1f to %+.1f ps on placement estimates" \
   [$buffer getName] [$best_master getName] [$leaf_buffer getName] \
-  [expr {[tcl::mathfunc::min {*}$routed] - $routed_mean}] [expr {[tcl::mathfunc::max {*}$routed] - $routed_mean}] \
+  [expr {[tcl::mathfunc::min {*}$routed] - $routed_mean}] [expr {[tcl::mathfunc::max {*}$routed] - $routed_mean}] $routed_slew \
   [expr {[tcl::mathfunc::min {*}$placed] - $placed_mean}] [expr {[tcl::mathfunc::max {*}$placed] - $placed_mean}]]
 
 # Pad ready's input hold with one delay cell behind its port buffer, which serves all its registers at once.
