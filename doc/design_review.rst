@@ -124,7 +124,8 @@ Second review
        doubled the phase and slope errors.
      - serious
      - As a bad symbol's bins return, the history at its pilot positions is marked invalid.
-     - ``overrun``: corrections after the bad symbol compared with the model.
+     - ``overrun``: corrections after the bad symbol compared with the model; ``pilot_break`` for a symbol that breaks
+       instead (row F4).
    * - S4
      - After ``rst_core_n`` alone the core copies returned to defaults while the registers showed the programmed values with
        nothing pending, and acquisition ran on defaults.
@@ -482,3 +483,56 @@ review's findings; they are not the rows of the section Second review above. The
        an odd latency and a resolved sum. The trial needed neither, and no cycle was added.
      - Bench correction checks at 800 ps (16 updates in the main runs, 98 in the extra runs, compared with the model);
        ``symbol_cycles`` 8,242, at most 8,256.
+
+Faults of releases 2.1 and 3.0 (mended in releases 2.2 and 3.1)
+----------------------------------------------------------------
+
+These rows are faults that simulation of both delivered levels showed after their release, each with an input that the
+interface allows. The mends are the patch layer ``fixes/`` (specification, section Mended RTL), and each covering run
+fails on the RTL of releases 2.1 and 3.0 and passes on both mended levels (``runs/fixes.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - ``RUN`` cleared (or a ring reset, or the halt) during a forward stops the symbol with samples missing until
+       ``RUN`` is set again, and a return to timing search during a forward fills the rest of the symbol with samples
+       that are not its own (8K, ``RUN`` low 3,562 samples into symbol 0; 4K, a loss of lock in symbol 48's forward).
+     - serious
+     - The writer keeps writing for the symbol in progress in idle, and a restart keeps the writer's address and the
+       writes in flight while the new search counts from its own sample 0.
+     - ``fwd_run_low`` and ``fwd_loss_restart`` (extra bench, with the full-rate check of every forward);
+       ``rst_ring_track`` with the symbol's samples still coming.
+   * - F2
+     - A correlator peak on the first sample of the first window (n* = N + L) leaves symbol 0 to be overwritten two
+       samples after the lock, before its first read, so five samples are foreign and ``OVERRUN`` is set with
+       ``fft_out_ready`` high (up to d = 4 at 909 ps, d = 3 at 800 ps).
+     - serious
+     - A peak in the first 8 samples of its window moves symbol 0 one period later; the first read then leaves at
+       least 19 core cycles in hand at the highest write rate.
+     - ``lock_first_sample`` (4K, peak on the window's first sample, no ``OVERRUN``, every sample the symbol's own).
+   * - F3
+     - With 512 pilots of (-32768, -32768) a symbol, SS = 511 x 2^20 wraps in 28 bits and every correction turns by
+       half a turn.
+     - serious
+     - Common sums 29 bits, slope sums 31 bits, CORDIC shift 0 to 13, from the largest legal sums (1,024 pilots).
+     - ``pilot_full_scale`` (4K, ``PILOT`` 0x0083, every pilot bin at full scale, angle 0 expected).
+   * - F4
+     - A tracked burst that breaks after bin 666 with the next burst 33 cycles later leaves all but about 33 of the
+       missing pilot positions with the history of the symbol before, so the next correction compares pilots two
+       periods apart.
+     - serious
+     - A break record per pilot class replaces the sweep, and a read at or past the recorded position forms no z.
+     - ``pilot_break`` (expected corrections from the generator with the broken positions invalid).
+   * - F5
+     - ``rst_core_n`` alone sets ``fe_corr_timing`` and ``fe_corr_phase`` to 0 with the toggle unchanged after an even
+       number of updates, and with a flip that no symbol produced after an odd one.
+     - serious
+     - The corrections and their toggle are reset only by all three resets together, as at power-up.
+     - ``corr_rst_core`` (two core resets, one at each parity, with a monitor on every change), and the four-state run.
