@@ -420,7 +420,8 @@ between the last bin of one burst and the first bin of the next.
 Each reset asserts asynchronously and is released through its own domain's synchronizer, and each
 may be used alone ("Mandrel-ACQ interface", section Clocks and resets). The corrections
 ``fe_corr_timing`` and ``fe_corr_phase`` are stable whenever ``fe_corr_toggle`` is stable, so the
-front-end can take them on its own clock after synchronizing the toggle.
+front-end can take them on its own clock after synchronizing the toggle. From release 2.2 they keep their values
+through a core reset, and only a reset of all three domains together sets them and the toggle to 0.
 
 Test
 ----
@@ -668,6 +669,49 @@ are unchanged. The release 2.1 timing models differ from release 2.0's by at mos
 Software that uses the halt clears ``RUN`` before it resets the core if the block must stay
 halted, and clears ``SEARCH_EXHAUSTED`` before it sets ``RUN`` again or resets the core with ``RUN``
 set.
+
+Mended releases 2.2 and 3.1
+---------------------------
+
+Releases 2.2 and 3.1 are the levels that are delivered now: release 2.1 and release 3.0 with five faults mended
+("Mandrel-ACQ interface" gives each rule), with the same register map, ``ID`` 0xAC03, pins and outline. Release 2.2
+(``ofdm_acq`` at 909 ps) is laid out again by the speed grade's flow in release 2.0's outline with release 2.0's pins,
+so a chip laid out around release 2.0 or 2.1 takes it in the same slot; ``make fixes`` builds it into
+``build/ofdm_acq_fixes/``. Release 3.1 is the grade laid out again from the mended RTL by ``make 1g25``. Both are new
+layouts, not metal changes: every mask differs from the release before, and the spare cells and scan chains are
+their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.2
+     - Release 3.1
+   * - Abstract
+     - ``views/ofdm_acq_fixes.lef``
+     - ``views/ofdm_acq_1g25.lef``
+   * - Timing models
+     - ``views/ofdm_acq_fixes_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``views/ofdm_acq_1g25_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Layout, netlist, parasitics, constraints
+     - ``8_final.*`` in ``build/ofdm_acq_fixes``, ``func`` from ``constraints/ofdm_acq_func.sdc``
+     - ``8_final.*`` in ``build/ofdm_acq_1g25``
+   * - Scan chains
+     - ``build/ofdm_acq_fixes/scan_chains_ordered.tsv``
+     - ``build/ofdm_acq_1g25/scan_chains_ordered.tsv``
+   * - Spare cells
+     - ``runs/fixes_spare_cells.tsv``, with a clock column
+     - ``runs/1g25_spare_cells.tsv``
+
+What changes for the chip:
+
+- The corrections ``fe_corr_timing``, ``fe_corr_phase`` and ``fe_corr_toggle`` keep their values through a core
+  reset. Only a reset of all three domains together sets them to 0.
+- A symbol being forwarded when ``RUN`` is cleared, the ring is reset or the sequencer returns to timing search goes
+  out whole, so the FFT always receives N samples of one symbol after each ``fft_out_sop``.
+- Symbol 0 can start one symbol period later than before (a peak in the first 8 samples of its window).
+- The block has about 6,000 more cells, for the pilot tracker's break records, and draws more power; the
+  figures of each release are in the README.
 
 Speed grade of 1.25 GHz (release 3.0)
 -------------------------------------

@@ -14,19 +14,19 @@ ofdm_acq,synth_cells,49102
 ofdm_acq,timed_endpoints,46848
 ofdm_acq,wire_length_um,325235
 ofdm_acq_1g25,bench_symbol_cycles,8242
-ofdm_acq_1g25,cell_area_um2,9069.74
+ofdm_acq_1g25,cell_area_um2,10076.6
 ofdm_acq_1g25,core_area_um2,57905.2
 ofdm_acq_1g25,die_area_um2,59946
-ofdm_acq_1g25,excepted_endpoints,6720
+ofdm_acq_1g25,excepted_endpoints,9546
 ofdm_acq_1g25,exceptions,24
-ofdm_acq_1g25,hold_slack_ns,0.009856
+ofdm_acq_1g25,hold_slack_ns,0.009897
 ofdm_acq_1g25,max_delays_ns,10.8
 ofdm_acq_1g25,period_ns,0.8
-ofdm_acq_1g25,power_mw,88.4412
-ofdm_acq_1g25,setup_slack_ns,0.03111
-ofdm_acq_1g25,synth_cells,50426
-ofdm_acq_1g25,timed_endpoints,47020
-ofdm_acq_1g25,wire_length_um,338011
+ofdm_acq_1g25,power_mw,88.8671
+ofdm_acq_1g25,setup_slack_ns,0.055875
+ofdm_acq_1g25,synth_cells,56727
+ofdm_acq_1g25,timed_endpoints,52896
+ofdm_acq_1g25,wire_length_um,392698
 ofdm_acq_compact,bench_symbol_cycles,8242
 ofdm_acq_compact,cell_area_um2,8915.9
 ofdm_acq_compact,core_area_um2,57905.2
@@ -55,6 +55,20 @@ ofdm_acq_eco,setup_slack_ns,0.051252
 ofdm_acq_eco,synth_cells,48927
 ofdm_acq_eco,timed_endpoints,46864
 ofdm_acq_eco,wire_length_um,326517
+ofdm_acq_fixes,bench_symbol_cycles,8242
+ofdm_acq_fixes,cell_area_um2,10012.5
+ofdm_acq_fixes,core_area_um2,57905.2
+ofdm_acq_fixes,die_area_um2,59946
+ofdm_acq_fixes,excepted_endpoints,9542
+ofdm_acq_fixes,exceptions,24
+ofdm_acq_fixes,hold_slack_ns,0.009506
+ofdm_acq_fixes,max_delays_ns,10.909
+ofdm_acq_fixes,period_ns,0.909
+ofdm_acq_fixes,power_mw,83.2112
+ofdm_acq_fixes,setup_slack_ns,0.066294
+ofdm_acq_fixes,synth_cells,55350
+ofdm_acq_fixes,timed_endpoints,52756
+ofdm_acq_fixes,wire_length_um,378526
 ofdm_acq_metal,bench_symbol_cycles,8242
 ofdm_acq_metal,cell_area_um2,8915.9
 ofdm_acq_metal,core_area_um2,57905.2
