@@ -713,8 +713,8 @@ What changes for the chip:
 - The block has about 6,000 more cells, for the pilot tracker's break records, and draws more power; the
   figures of each release are in the README.
 
-Speed grade of 1.25 GHz (release 3.0)
--------------------------------------
+Speed grade of 1.25 GHz (releases 3.0 and 3.1)
+-----------------------------------------------
 
 Release 3.0 is the level ``ofdm_acq_1g25``: release 2.1's function and registers, ``ID`` 0xAC03, with ``clk_core`` at
 800 ps, laid out again in release 2.0's outline with release 2.0's pins, so that the chip's slot and its wiring to the
@@ -750,14 +750,14 @@ What differs for the chip:
   also works with ``clk_core`` at 909 ps.
 - The first sample of a forward burst leaves one cycle later than in release 2.1, because ``fft_out_ready`` now loads
   only the port register and the FIFO advances one cycle after a take (``doc/spec.rst``, section Speed grade).
-- Clock insertion from each clock's root, without derates (``runs/1g25_paths.txt``): ``clk_core`` 233.6 / 247.9 /
-  263.6 ps at SS (min / mean / max) and 137.9 / 147.3 / 159.0 ps at FF, with the SRAMs 95.9 to 99.5 ps (SS) and 58.3
-  to 62.9 ps (FF) ahead of the mean; ``clk_smp`` 133.8 ps and ``clk_ring`` 128.5 ps mean at SS. Balance the chip to
+- Clock insertion from each clock's root, without derates, in release 3.1 (``runs/1g25_paths.txt``): ``clk_core``
+  231.6 / 250.0 / 262.7 ps at SS (min / mean / max) and 139.8 / 149.0 / 157.7 ps at FF, with the SRAMs 92.6 to
+  96.1 ps (SS) and 56.5 to 60.9 ps (FF) ahead of the mean; ``clk_smp`` 137.4 ps and ``clk_ring`` 141.1 ps mean at SS. Balance the chip to
   the registers' mean, as for the other releases.
 - The spare flops are on three clocks: 110 on ``clk_core``, 12 on ``clk_ring`` beside the ring node and 6 on
   ``clk_smp`` in the west band, so a later metal change of the grade needs no flop moved between clocks.
-- The static IR drop of the block alone is 1.36% on VDD and 1.47% on VSS, against release 2.0's 1.23% and 1.25%, with
-  the same 40 feed points a rail; the block draws more at 800 ps (``runs/1g25.rst``). Size the chip grid's share of
+- The static IR drop of the block alone is 1.31% on VDD and 1.46% on VSS in release 3.1 (1.36% and 1.47% in release
+  3.0), against release 2.2's 1.23% and 1.31%, with the same 40 feed points a rail; the block draws more at 800 ps. Size the chip grid's share of
   the 2.5% for the grade if both grades may sit in one slot.
 
 The power grid, feed points, keep-out, orientation rules and SRAM placement are release 2.0's.

@@ -83,3 +83,13 @@ so-19,/var/cache clone (clean),"release run make signoff SIGNOFF_FLAGS=--release
 g-drc,/var/cache clone (clean),"signoff run signoff/ofdm_acq_1g25.toml --only drc --seed N -j 4 for N = 1, 2, 3 on the grade's layout of release run so-19 (commit 5710793), side by side",signoff,,,,,,,,,"each drc 3 of 3 passed (SIGNOFF PARTIAL, drc only) in 849 to 877 s; 59, 44 and 19 new windows; 242 of 600 distinct with so-19's draw (scripts/drc_windows.py); keep-out windows never drawn"
 ci-8,clean clone,"CI by .ci/run (make ci THREADS=12) on commit 791fb6f with an empty HOME, alone on the machine",ci,,,,,,,,,"8 passed, 0 failed, 864 s (14 minutes)"
 so-g3,/var/cache clone (clean),"make 1g25-signoff SIGNOFF_FLAGS=--release THREADS=14 on a clean clone of commit ed60b7f (grade/four_state.patch added), empty build folder",signoff,31.1,,9.9,0,0,9069.7,55871,2.2,"SIGNOFF PASS ofdm_acq_1g25 (30 passed; lock, frozen, antenna, levels N/A) under the release bars; rebuilt 4 of 4, record 16 of 16; own checks 76, 5, 5, 1, 29, 22 and 18 (four-state at 800 ps) pass; 29 minutes; the other four configurations not run"
+f0,build/ofdm_acq_fixes,"make fixes THREADS=4 before any patch of fixes/ existed: release 2.1's RTL through the speed grade's flow at 909 ps, a check of the new make file",finish,22.0,0.0,10.2,0,0,8948.2,54706,4.2,"routed; its trial sign-off (so-f0, make fixes-signoff THREADS=8) gave 28 passed and failed rebuilt (no views committed yet), record (no row) and faults (exhausted_on_loss not caught: the bench still read build/metal_src cases by default, which the fault's copy lacks; fixes/tb.patch now points it at build/fixes_src)"
+f1,build/ofdm_acq_fixes,"mended RTL (all patches of fixes/), synthesis 55,350 cells",finish,21.5,0.0,10.0,0,0,9998.5,61462,3.7,"own check spares/clk_smp failed: 3 of 6 clk_smp spare flops within 45 um of u_smp_fifo's centre (44.3, 126.9) um"
+g7,build/ofdm_acq_1g25,"grade with the mended RTL, synthesis 56,727 cells",finish,39.8,0.0,10.0,0,0,10084.3,62442,3.1,"own checks 76 of 76"
+f2,build/ofdm_acq_fixes,"clk_smp spare flops four to the west cluster nearest y = 140 um and two to the next",finish,17.2,0.0,10.1,0,0,9965.9,61347,4.1,"own checks pass; its record run failed clocks: slew 64.23 ps at TT (at most 60) at the 40 registers behind fft_out_ready on a BUFx3"
+g8,build/ofdm_acq_1g25,"grade with the spare pick of f2",finish,49.5,0.0,10.0,0,0,10076.6,62227,2.5,"own checks pass; the slew bound of f3 left it unchanged (BUFx8, 42.0 ps)"
+b-fixes,build/work_tb_* copies,"every run of the main bench and both extra lists with all patches of fixes/, both levels, Verilator and the four-state simulator",bench,,,,,,,,,"180 of 180 pass; the six new runs and rst_ring_track fail on release 2.1 and 3.0 RTL"
+f3,build/ofdm_acq_fixes,"ready's clock buffer sized within 65 ps of clock slew at SS on the trial routes (BUFx5, +4.0 ps after the mean)",finish,58.4,0.0,10.0,0,0,10012.5,61368,4.8,"signoff --only clocks 22 of 22"
+so-f3,build/signoff/ofdm_acq_fixes,"make fixes-signoff THREADS=12 SIGNOFF_FLAGS=--record on layout f3 (commit 11f4ef2)",signoff,66.3,,9.5,0,0,10012.5,61368,4.8,"SIGNOFF PASS ofdm_acq_fixes (30 passed; record written); setup SS/TT/FF +66.3/+217.3/+271.6 ps, IR 1.23%/1.31%, 83.21 mW, mutants 86.7% and 80.0% with a new survivor 26; own checks floorplan 76, pins 5, GDS 5, SLVT 1, views 29, scan shift 22, four-state 18 pass"
+so-g4,build/signoff/ofdm_acq_1g25,"make 1g25-signoff THREADS=12 SIGNOFF_FLAGS=--record on layout g8 (commit 11f4ef2)",signoff,55.9,,9.9,0,0,10076.6,62227,2.5,"SIGNOFF PASS ofdm_acq_1g25 (30 passed; record written); setup SS/TT/FF +55.9/+162.9/+206.7 ps, IR 1.31%/1.46%, 88.87 mW; every own check passes"
+ci-9,clean clone,"CI by .ci/run (make ci THREADS=12) on commit f9ac869 with an empty HOME, at nice 10 beside the record runs so-f3 and so-g4 at 12 threads",ci,,,,,,,,,"3 passed, 0 failed, 2358 s (39 minutes), over the aim of 20 minutes"

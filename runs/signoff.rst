@@ -1,6 +1,24 @@
 Sign-off of the routed block
 ============================
 
+Releases 2.2 and 3.1, record runs so-f3 and so-g4
+-------------------------------------------------
+
+``make fixes-signoff`` and ``make 1g25-signoff`` with ``SIGNOFF_FLAGS=--record`` and 12 threads, in this checkout at
+commit 11f4ef2, on layouts f3 and g8 (``runs/fixes.rst``). The sign-off refuses ``--record`` together with
+``--release``, so the first try with both stopped before any check (``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``), and the record runs came first.
+
+::
+
+  SIGNOFF PASS ofdm_acq_fixes: 30 passed; not applicable: frozen, antenna, levels, record
+  SIGNOFF PASS ofdm_acq_1g25: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every own check passed on both layouts: floorplan 76 of 76, pins 5 of 5, GDS layers 5 of 5, SLVT 1 of 1, views 29 of
+29, scan shift 22 of 22 and four-state 18 of 18. Before them, the record run on layout f2 failed ``clocks`` (clock slew
+64.23 ps at TT, at most 60), and the first trial sign-off of ``make fixes`` on release 2.1's RTL (so-f0) failed
+``rebuilt``, ``record`` and ``faults``; ``runs/fixes.rst`` gives both.
+
 Release 3.0 run on commit 5710793
 ---------------------------------
 
