@@ -86,7 +86,9 @@
       "+test=rst_ring",
       "+test=ring_access",
       "+test=cfg_during_run",
-      "+test=false_hit"
+      "+test=false_hit",
+      "+test=pilot_break",
+      "+test=corr_rst_core"
     ]
   },
   "spec": "doc/spec.rst",
