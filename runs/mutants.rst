@@ -168,3 +168,35 @@ and result as before, in 1,858 s on a shared machine::
 The seven survivors are those found not visible above. Mutant 6 was caught there by ``stalls``, the
 first run to fail, and ``lock_sweep`` alone, run on that check's mutated netlist with
 ``+signoff_mutant=6``, failed in the same two attempts as on the copy of the RTL.
+
+Release 2.2's draw
+------------------
+
+The record run so-f3 on ``signoff/ofdm_acq_fixes.toml`` in this checkout caught 26 of 30 (86.7%) and 16 of 20 in
+control logic, with one survivor in the mended logic. The release run so-20 on a clean clone of commit b60c0ee drew
+from paths that differ from the checkout's (the copy under ``build/`` is a link here and a folder in a clone) and
+caught 25 of 30, under the bar:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 1408 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+          note: survivor 0 (all): build/fixes_src/rtl/pilot_track.sv:275: u_pilot_track.pilot_class[0] stuck at 1 in 'break_record[pilot_class]', ...
+          note: survivor 26 (all): build/fixes_src/rtl/ofdm_acq.sv:495: core_rst stuck at 0 in 'core_rst & smp_rst_core', in the logic of u_pilot_track.block_rst
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Behaviour
+     - Now
+   * - 0 (break record read)
+     - A break is looked up in the record of the next pilot class, so the positions after it keep stale history
+     - Caught by ``pilot_break`` (1 mismatch with the mutation made by hand), which moved into the main bench
+   * - 26 (power-up reset of the corrections)
+     - The corrections are never reset, which looks right in a simulation that starts registers at 0
+     - ``corr_rst_core`` now ends with all three resets asserted and needs the toggle and both corrections at 0,
+       and before that holds them through ``rst_smp_n`` and ``rst_ring_n`` together; with ``block_rst`` tied to 0 it
+       fails (1 mismatch) on both levels. It moved into the main bench
+
+The seven survivors of the earlier draws stay as traced above (13, 14, 25, 96, 97, 105 and 109 in this draw).

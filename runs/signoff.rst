@@ -1,6 +1,20 @@
 Sign-off of the routed block
 ============================
 
+Releases 2.2 and 3.1, release run so-20 on commit b60c0ee
+---------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=14`` on a clean clone with an empty build folder. Both layouts came out
+with the figures of f3 and g8. Release 2.2's sign-off failed on the mutant bar alone::
+
+  FAIL  mutants      1 of 2 items passed, 1408 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL ofdm_acq_fixes (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, antenna, levels
+
+The clone's draw differed from the checkout's and held two survivors in the mended logic (``runs/mutants.rst``). The
+run was stopped during release 3.1's sign-off once commit 21833b2 added the tests that catch both.
+
 Releases 2.2 and 3.1, record runs so-f3 and so-g4
 -------------------------------------------------
 
