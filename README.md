@@ -215,7 +215,8 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges every check (configuration in `signoff/`, with the
-specification's limits in `signoff/ofdm_acq.limits.toml`). Synthesis, place and route, simulation and equivalence run on the
+specification's limits in the locked `signoff/*.limits.toml`; releases 2.2 and 3.1 use `ofdm_acq_compact.limits.toml`
+and `ofdm_acq_1g25.limits.toml`). Synthesis, place and route, simulation and equivalence run on the
 tools named in `tools/README.rst`, with their versions and the step each one runs; every command that names them is in
 `tools/`. The layout scripts in `flow/` use OpenROAD's commands. Pictures use OpenROAD and the GDS merge uses KLayout.
 
@@ -230,6 +231,8 @@ tools named in `tools/README.rst`, with their versions and the step each one run
 - `runs/compact.rst`: the compact derivative's runs, hold repair, grid, timing and comparison with release 1.1.
 - `runs/metal_release_2_1.rst`: the metal-only change of release 2.1, its mapping onto spares, masks, frozen figures,
   timing against release 2.0 and DRC windows.
+- `runs/fixes.rst`: releases 2.2 and 3.1: the bench before and after the mends, the layouts and their fixes, the
+  sign-off figures.
 - `runs/1g25.rst`: the speed grade of release 3.0: trial, RTL changes, timing per corner, clocks, hold, IR, power, spares
   and DRC windows; `runs/1g25_flow.rst` its layout runs and `runs/grade_bench.rst` its bench.
 
