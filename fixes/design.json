@@ -86,9 +86,7 @@
       "+test=rst_ring",
       "+test=ring_access",
       "+test=cfg_during_run",
-      "+test=false_hit",
-      "+test=pilot_break",
-      "+test=corr_rst_core"
+      "+test=false_hit"
     ]
   },
   "spec": "doc/spec.rst",

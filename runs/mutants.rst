@@ -192,11 +192,16 @@ caught 25 of 30, under the bar:
      - Now
    * - 0 (break record read)
      - A break is looked up in the record of the next pilot class, so the positions after it keep stale history
-     - Caught by ``pilot_break`` (1 mismatch with the mutation made by hand), which moved into the main bench
+     - Caught by ``pilot_break`` in the extra bench (1 mismatch with the mutation made by hand). The main bench holds
+       at most 12 runs, and none of them breaks a tracked burst, so it stays a survivor of the draw
    * - 26 (power-up reset of the corrections)
      - The corrections are never reset, which looks right in a simulation that starts registers at 0
-     - ``corr_rst_core`` now ends with all three resets asserted and needs the toggle and both corrections at 0,
-       and before that holds them through ``rst_smp_n`` and ``rst_ring_n`` together; with ``block_rst`` tied to 0 it
-       fails (1 mismatch) on both levels. It moved into the main bench
+     - Every run that ends with a nonzero correction now asserts all three resets and needs the toggle and both
+       corrections at 0; with ``block_rst`` tied to 0, five of the twelve main runs fail (``workload``,
+       ``offset_frame2``, ``overrun``, ``rst_core``, ``false_hit``). ``corr_rst_core`` also holds them through
+       ``rst_smp_n`` and ``rst_ring_n`` together
+
+A first attempt moved ``pilot_break`` and ``corr_rst_core`` into the main bench; the release run so-21 on commit 21833b2
+failed the design check at once (``bench/runs: 14 runs (at most 12)``) and was stopped.
 
 The seven survivors of the earlier draws stay as traced above (13, 14, 25, 96, 97, 105 and 109 in this draw).

@@ -89,7 +89,7 @@ sources.VSS = [
   ["M7", 17.0, 180.0], ["M7", 57.0, 180.0], ["M7", 97.0, 180.0], ["M7", 137.0, 180.0], ["M7", 177.0, 180.0], ["M7", 217.0, 180.0], ["M7", 257.0, 180.0], ["M7", 297.0, 180.0],
 ]
 
-# Runs that the main bench's fourteen runs and 40 s leave no room for, as in release 2.1's configuration, all at the
+# Runs that the main bench's twelve runs and 40 s leave no room for, as in release 2.1's configuration, all at the
 # grade's 800 ps with the grade's cases (build/grade_src). The bench of the grade (grade/tb.patch) adds to every run
 # the check that fft_out_valid stays high inside a symbol while fft_out_ready is high and the front-end sends a
 # sample in every clk_smp cycle, which the forward margin F of 6,866 and 3,441 keeps at 800 ps. After release 2.1's
@@ -97,7 +97,7 @@ sources.VSS = [
 # sample every five core cycles, while the correlator's metric rises to the lock at the model's n* (its write issue
 # monitor is in ofdm_acq_probes.sv); and the workload at release 2.1's 909 ps on the grade's RTL, through the
 # bench's own +core_period_ns, which wins over the +period_ns that the sign-off adds last to every run. Last come the
-# four of the six runs of release 2.2's mends, which release 3.1 carries; pilot_break and corr_rst_core are main runs.
+# six runs of release 2.2's mends, which release 3.1 carries.
 [[extra_bench]]
 top = "ofdm_acq_tb"
 files = ["build/grade_src/tb/ofdm_acq_tb.sv", "build/grade_src/tb/ofdm_acq_probes.sv"]
@@ -109,7 +109,7 @@ plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit", "+test=bad_preamble_
             "+test=last_frame_run_low", "+test=last_frame_run_low_halt", "+test=last_frame_rst_smp",
             "+test=last_frame_rst_smp_halt", "+test=last_frame_rst_core", "+test=last_frame_rst_core_halt",
             "+test=backlog_lock", "+test=workload +core_period_ns=0.909", "+test=fwd_run_low", "+test=fwd_loss_restart",
-            "+test=lock_first_sample", "+test=pilot_full_scale"]
+            "+test=lock_first_sample", "+test=pilot_full_scale", "+test=pilot_break", "+test=corr_rst_core"]
 
 # Faults of release 2.1, planted in the grade's patched RTL of build/grade_src (grade/faults/, the same changes as
 # eco/metal/faults/, which patch build/metal_src) and caught by the grade's main bench at 800 ps. The copies lack

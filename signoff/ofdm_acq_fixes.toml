@@ -90,8 +90,8 @@ sources.VSS = [
   ["M7", 17.0, 180.0], ["M7", 57.0, 180.0], ["M7", 97.0, 180.0], ["M7", 137.0, 180.0], ["M7", 177.0, 180.0], ["M7", 217.0, 180.0], ["M7", 257.0, 180.0], ["M7", 297.0, 180.0],
 ]
 
-# Runs that the main bench's fourteen runs and 40 s leave no room for: release 2.1's 26, then four of the six runs of
-# the mends of release 2.2 (tests/README.rst, section Release 2.2 cases); pilot_break and corr_rst_core are main runs
+# Runs that the main bench's twelve runs and 40 s leave no room for: release 2.1's 26, then the six runs of the mends
+# of release 2.2 (tests/README.rst, section Release 2.2 cases)
 [[extra_bench]]
 top = "ofdm_acq_tb"
 files = ["build/fixes_src/tb/ofdm_acq_tb.sv", "build/fixes_src/tb/ofdm_acq_probes.sv"]
@@ -103,7 +103,7 @@ plusargs = ["+test=bad_preamble", "+test=bad_preamble_hit", "+test=bad_preamble_
             "+test=last_frame_run_low", "+test=last_frame_run_low_halt", "+test=last_frame_rst_smp",
             "+test=last_frame_rst_smp_halt", "+test=last_frame_rst_core", "+test=last_frame_rst_core_halt",
             "+test=fwd_run_low", "+test=fwd_loss_restart",
-            "+test=lock_first_sample", "+test=pilot_full_scale"]
+            "+test=lock_first_sample", "+test=pilot_full_scale", "+test=pilot_break", "+test=corr_rst_core"]
 
 # Faults of release 2.1, planted in release 2.2's patched RTL of build/fixes_src (fixes/faults/, the same changes as
 # eco/metal/faults/, which patch build/metal_src) and caught by the main bench. The copies lack the case files over
