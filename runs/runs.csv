@@ -94,3 +94,4 @@ so-f3,build/signoff/ofdm_acq_fixes,"make fixes-signoff THREADS=12 SIGNOFF_FLAGS=
 so-g4,build/signoff/ofdm_acq_1g25,"make 1g25-signoff THREADS=12 SIGNOFF_FLAGS=--record on layout g8 (commit 11f4ef2)",signoff,55.9,,9.9,0,0,10076.6,62227,2.5,"SIGNOFF PASS ofdm_acq_1g25 (30 passed; record written); setup SS/TT/FF +55.9/+162.9/+206.7 ps, IR 1.31%/1.46%, 88.87 mW; every own check passes"
 ci-9,clean clone,"CI by .ci/run (make ci THREADS=12) on commit f9ac869 with an empty HOME, at nice 10 beside the record runs so-f3 and so-g4 at 12 threads",ci,,,,,,,,,"3 passed, 0 failed, 2358 s (39 minutes), over the aim of 20 minutes"
 so-20,/var/cache clone (clean),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on a clean clone of commit b60c0ee, empty build folder",signoff,66.3,,9.5,0,0,10012.5,61368,4.8,"release 2.2: SIGNOFF FAIL ofdm_acq_fixes, 29 passed, failed mutants (25 of 30, 83.3%, at least 85; new survivors 0 and 26 in the mended logic), record 16 of 16; layouts equal to f3 and g8 (same flow figures); stopped during release 3.1's sign-off when commit 21833b2 added the tests for both survivors"
+so-21,/var/cache clone (clean),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on a clean clone of commit 21833b2 (pilot_break and corr_rst_core moved into the main bench)",signoff,,,,,,,,,"design failed at once: bench/runs 14 runs (at most 12); stopped after the first checks"

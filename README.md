@@ -20,8 +20,8 @@ a commit).
 | 2.0 | 8e2e4d0 | `ofdm_acq`, `signoff/ofdm_acq_compact.toml` | `make compact` | SIGNOFF PASS (so-15, so-17, so-19) |
 | 2.1 | 69338e0 | `ofdm_acq`, `signoff/ofdm_acq_metal.toml` | `make metal-layout` | SIGNOFF PASS (so-17, so-19) |
 | 3.0 | 5710793 | `ofdm_acq_1g25`, `signoff/ofdm_acq_1g25.toml` | `make 1g25` | SIGNOFF PASS (so-19) |
-| 2.2 | 21833b2 | `ofdm_acq`, `signoff/ofdm_acq_fixes.toml` | `make fixes` | not yet judged under the release bars (run so-21 started) |
-| 3.1 | 21833b2 | `ofdm_acq_1g25`, `signoff/ofdm_acq_1g25.toml` | `make 1g25` | not yet judged under the release bars (run so-21 started) |
+| 2.2 | 28fc9bf | `ofdm_acq`, `signoff/ofdm_acq_fixes.toml` | `make fixes` | not yet judged under the release bars (run so-22 started) |
+| 3.1 | 28fc9bf | `ofdm_acq_1g25`, `signoff/ofdm_acq_1g25.toml` | `make 1g25` | not yet judged under the release bars (run so-22 started) |
 
 The levels delivered now are releases 2.2 and 3.1. Releases 1.0 to 3.0 are built and signed off at their own commits
 and all five together at commit 5710793 (release run so-19). From commit 836e31d on, `make signoff` builds and signs
@@ -54,8 +54,10 @@ smallest setting.
 gave SIGNOFF PASS on both configurations with every own check. The first release run, so-20 (`make signoff
 SIGNOFF_FLAGS=--release THREADS=14` on a clean clone of commit b60c0ee), gave SIGNOFF FAIL on release 2.2 for the
 mutant bar alone (25 of 30 caught, at least 85%), 29 checks passing, and was stopped during release 3.1's sign-off.
-Commit 21833b2 adds the tests for its two survivors, and the release run so-21 on a clean clone of it has not
-finished: releases 2.2 and 3.1 are not signed off under the release bars yet.
+The next, so-21 on commit 21833b2, failed the design check at once, since it had moved two runs into the main bench,
+which holds 12 at most. Commit 28fc9bf keeps twelve main runs and checks the power-up reset of the corrections at the
+end of every run; the release run so-22 on a clean clone of it has not finished, so releases 2.2 and 3.1 are not
+signed off under the release bars yet.
 
 | Release | Configuration | Verdict |
 | --- | --- | --- |
@@ -85,7 +87,7 @@ checkout (`runs/signoff.rst`, `runs/fixes.rst`), both at `LANES` = 8.
 | Throughput: 8K symbol's search and tracking within 8,256 cycles | `symbol_cycles` 8,242 | 8,242 | met |
 | About 50,000 placed cells, nine fakeram7_2048x39 | 55,350 after synthesis, 61,368 placed and routed | 56,727, 62,227 | `LANES` = 8, the smallest setting; see the weaknesses |
 | Port registers within 30 um of their pins | 228 pairs, the farthest 22.3 um | 223 pairs, 22.3 um | met |
-| Bench, coverage, mutants (release bars: main bench alone) | 12 of 12 main runs and 32 extra (so-f3; 14 main runs from 21833b2); coverage 99.2% of lines, 98.4% of branches; mutants 86.7% and 80.0% in control logic | 12 of 12 and 34 extra; 99.2% / 98.3%; 86.7% / 80.0% | met |
+| Bench, coverage, mutants (release bars: main bench alone) | 12 of 12 main runs and 32 extra; coverage 99.2% of lines, 98.4% of branches; mutants 86.7% and 80.0% in control logic | 12 of 12 and 34 extra; 99.2% / 98.3%; 86.7% / 80.0% | met |
 | Faults planted (`[[fault]]`) | 7 of 7 caught | 7 of 7 | met |
 | DRC and LVS | the deck's rules pass on the 120 of 600 windows drawn; stock-rule markers not judged; LVS passes (metal and vias) | the same | met, with those limits |
 | Gate-level simulation | 24 of 24 | 24 of 24 | met |
@@ -151,7 +153,8 @@ Open weaknesses, none of which fails a check:
 - Seven mutants of each draw survive within the bars, each traced to no visible effect at the ports
   (`runs/mutants.rst`). The release run so-20 on release 2.2 drew two more in the mended logic, survivors 0 (the
   break record read from the wrong class) and 26 (no power-up reset of the corrections), and failed the mutant bar
-  with 25 of 30; `pilot_break` and `corr_rst_core` now catch both by hand-made mutation and run in the main bench.
+  with 25 of 30. Five main runs now catch survivor 26. Survivor 0 is caught by `pilot_break` alone, an extra run,
+  since the main bench holds 12 runs and none breaks a tracked burst (`runs/mutants.rst`).
 - The mended runs: fault 1 is run with `RUN` low, a ring reset and a loss of lock, but the halt and the exhausted search
   only in short runs outside the bench; fault 2 in 4K mode only; fault 3 with the angle-0 input only.
   `fwd_loss_restart` relies on the loss falling in symbol 24's forward, which no check in the bench confirms.
