@@ -20,7 +20,7 @@ a commit).
 | 2.0 | 8e2e4d0 | `ofdm_acq`, `signoff/ofdm_acq_compact.toml` | `make compact` | SIGNOFF PASS (so-15, so-17, so-19) |
 | 2.1 | 69338e0 | `ofdm_acq`, `signoff/ofdm_acq_metal.toml` | `make metal-layout` | SIGNOFF PASS (so-17, so-19) |
 | 3.0 | 5710793 | `ofdm_acq_1g25`, `signoff/ofdm_acq_1g25.toml` | `make 1g25` | SIGNOFF PASS (so-19) |
-| 2.2 | 28fc9bf | `ofdm_acq`, `signoff/ofdm_acq_fixes.toml` | `make fixes` | not yet judged under the release bars (run so-22 started) |
+| 2.2 | 28fc9bf | `ofdm_acq`, `signoff/ofdm_acq_fixes.toml` | `make fixes` | SIGNOFF PASS (so-22) |
 | 3.1 | 28fc9bf | `ofdm_acq_1g25`, `signoff/ofdm_acq_1g25.toml` | `make 1g25` | not yet judged under the release bars (run so-22 started) |
 
 The levels delivered now are releases 2.2 and 3.1. Releases 1.0 to 3.0 are built and signed off at their own commits
@@ -56,13 +56,14 @@ SIGNOFF_FLAGS=--release THREADS=14` on a clean clone of commit b60c0ee), gave SI
 mutant bar alone (25 of 30 caught, at least 85%), 29 checks passing, and was stopped during release 3.1's sign-off.
 The next, so-21 on commit 21833b2, failed the design check at once, since it had moved two runs into the main bench,
 which holds 12 at most. Commit 28fc9bf keeps twelve main runs and checks the power-up reset of the corrections at the
-end of every run; the release run so-22 on a clean clone of it has not finished, so releases 2.2 and 3.1 are not
-signed off under the release bars yet.
+end of every run. The release run so-22 on a clean clone of it gave **SIGNOFF PASS** on release 2.2 under the release
+bars (30 passed; mutants 26 of 30 and 16 of 20; record 16 of 16; rebuilt 4 of 4), and its sign-off of release 3.1 had
+not finished when this was written, so release 3.1 is not yet signed off under the release bars.
 
 | Release | Configuration | Verdict |
 | --- | --- | --- |
-| 2.2 | `signoff/ofdm_acq_fixes.toml` | so-f3 SIGNOFF PASS (30 passed); so-20 SIGNOFF FAIL (mutants 25 of 30) |
-| 3.1 | `signoff/ofdm_acq_1g25.toml` | so-g4 SIGNOFF PASS (30 passed); so-20 stopped |
+| 2.2 | `signoff/ofdm_acq_fixes.toml` | so-22 SIGNOFF PASS (30 passed, release bars); so-f3 SIGNOFF PASS (record); so-20 SIGNOFF FAIL (mutants 25 of 30) |
+| 3.1 | `signoff/ofdm_acq_1g25.toml` | so-g4 SIGNOFF PASS (30 passed, record); so-22 running |
 
 ## Targets and results
 
