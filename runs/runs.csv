@@ -95,3 +95,4 @@ so-g4,build/signoff/ofdm_acq_1g25,"make 1g25-signoff THREADS=12 SIGNOFF_FLAGS=--
 ci-9,clean clone,"CI by .ci/run (make ci THREADS=12) on commit f9ac869 with an empty HOME, at nice 10 beside the record runs so-f3 and so-g4 at 12 threads",ci,,,,,,,,,"3 passed, 0 failed, 2358 s (39 minutes), over the aim of 20 minutes"
 so-20,/var/cache clone (clean),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on a clean clone of commit b60c0ee, empty build folder",signoff,66.3,,9.5,0,0,10012.5,61368,4.8,"release 2.2: SIGNOFF FAIL ofdm_acq_fixes, 29 passed, failed mutants (25 of 30, 83.3%, at least 85; new survivors 0 and 26 in the mended logic), record 16 of 16; layouts equal to f3 and g8 (same flow figures); stopped during release 3.1's sign-off when commit 21833b2 added the tests for both survivors"
 so-21,/var/cache clone (clean),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on a clean clone of commit 21833b2 (pilot_break and corr_rst_core moved into the main bench)",signoff,,,,,,,,,"design failed at once: bench/runs 14 runs (at most 12); stopped after the first checks"
+so-22,/var/cache clone (clean),"release run make signoff SIGNOFF_FLAGS=--release THREADS=14 on a clean clone of commit 28fc9bf, empty build folder: releases 2.2 and 3.1",signoff,66.3,,9.5,0,0,10012.5,61368,4.8,"SIGNOFF PASS ofdm_acq_fixes (30 passed; mutants 26 of 30 and 16 of 20, survivor 0 left; record 16 of 16; rebuilt 4 of 4) and SIGNOFF PASS ofdm_acq_1g25 (30 passed); every own check passes on both layouts; lock not applicable in a clone; make exit 0 after 4038 s"

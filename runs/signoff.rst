@@ -1,6 +1,19 @@
 Sign-off of the routed block
 ============================
 
+Releases 2.2 and 3.1, release run so-22 on commit 28fc9bf
+---------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=14`` on a clean clone with an empty build folder, 4,038 s::
+
+  SIGNOFF PASS ofdm_acq_fixes: 30 passed; not applicable: lock, frozen, antenna, levels
+  SIGNOFF PASS ofdm_acq_1g25: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Release 2.2's mutants caught 26 of 30 and 16 of 20 in control logic (survivor 0 of the break record read stays,
+``runs/mutants.rst``); record 16 of 16 and rebuilt 4 of 4 on both. Every own check of the project passed on both
+layouts, and make ended with exit 0. The clone had no lock at hand; ``signoff lock`` in this checkout passes. The run
+before it, so-21 on 21833b2, failed the design check at once (14 main runs, at most 12) and was stopped.
+
 Releases 2.2 and 3.1, release run so-20 on commit b60c0ee
 ---------------------------------------------------------
 

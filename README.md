@@ -21,7 +21,7 @@ a commit).
 | 2.1 | 69338e0 | `ofdm_acq`, `signoff/ofdm_acq_metal.toml` | `make metal-layout` | SIGNOFF PASS (so-17, so-19) |
 | 3.0 | 5710793 | `ofdm_acq_1g25`, `signoff/ofdm_acq_1g25.toml` | `make 1g25` | SIGNOFF PASS (so-19) |
 | 2.2 | 28fc9bf | `ofdm_acq`, `signoff/ofdm_acq_fixes.toml` | `make fixes` | SIGNOFF PASS (so-22) |
-| 3.1 | 28fc9bf | `ofdm_acq_1g25`, `signoff/ofdm_acq_1g25.toml` | `make 1g25` | not yet judged under the release bars (run so-22 started) |
+| 3.1 | 28fc9bf | `ofdm_acq_1g25`, `signoff/ofdm_acq_1g25.toml` | `make 1g25` | SIGNOFF PASS (so-22) |
 
 The levels delivered now are releases 2.2 and 3.1. Releases 1.0 to 3.0 are built and signed off at their own commits
 and all five together at commit 5710793 (release run so-19). From commit 836e31d on, `make signoff` builds and signs
@@ -57,13 +57,13 @@ mutant bar alone (25 of 30 caught, at least 85%), 29 checks passing, and was sto
 The next, so-21 on commit 21833b2, failed the design check at once, since it had moved two runs into the main bench,
 which holds 12 at most. Commit 28fc9bf keeps twelve main runs and checks the power-up reset of the corrections at the
 end of every run. The release run so-22 on a clean clone of it gave **SIGNOFF PASS** on release 2.2 under the release
-bars (30 passed; mutants 26 of 30 and 16 of 20; record 16 of 16; rebuilt 4 of 4), and its sign-off of release 3.1 had
-not finished when this was written, so release 3.1 is not yet signed off under the release bars.
+bars (30 passed; mutants 26 of 30 and 16 of 20; record 16 of 16; rebuilt 4 of 4) and **SIGNOFF PASS** on release 3.1
+(30 passed), with every own check of the project passing on both layouts (`make signoff` exit 0, 67 minutes).
 
 | Release | Configuration | Verdict |
 | --- | --- | --- |
 | 2.2 | `signoff/ofdm_acq_fixes.toml` | so-22 SIGNOFF PASS (30 passed, release bars); so-f3 SIGNOFF PASS (record); so-20 SIGNOFF FAIL (mutants 25 of 30) |
-| 3.1 | `signoff/ofdm_acq_1g25.toml` | so-g4 SIGNOFF PASS (30 passed, record); so-22 running |
+| 3.1 | `signoff/ofdm_acq_1g25.toml` | so-22 SIGNOFF PASS (30 passed, release bars); so-g4 SIGNOFF PASS (record) |
 
 ## Targets and results
 
